@@ -1,0 +1,428 @@
+CFAR detection and CLEAN extraction block
+=========================================
+
+The block sits between the range-Doppler processor and the tracking DSP of a
+bistatic sensing receiver. It takes delay-Doppler magnitude maps as tiles on
+a 32-bit AXI4-Stream, finds candidate targets with an ordered-statistic CFAR
+detector and a peak qualifier, extracts up to eight targets a tile with the
+CLEAN method, and sends a target list on a 64-bit AXI4-Stream. Software sets
+it up through an AHB-Lite register slave. Ports, stream formats, registers
+and resets are given in the interface document (Interface). This document
+gives the function, the units, the memories, the clocks and the physical
+plan.
+
+The block is implemented flat on sky130hd at 82 MHz (12.195 ns) with about
+37,000 placed cells and nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
+
+Function
+--------
+
+Tile and window
+~~~~~~~~~~~~~~~
+
+A tile is 64 delay (``x``) by 32 Doppler (``y``) cells of 16 bits,
+unsigned. The cells under test (CUT) are the interior ``2 <= x <= 61``,
+``2 <= y <= 29``, 60 x 28 = 1,680 cells. Scan order is ``y`` first, then
+``x``, so the position of a cell is ``p = 64 y + x``.
+
+The window of a CUT at ``(x, y)`` is the 5 x 5 block of cells
+``(x + i, y + j)`` with ``-2 <= i, j <= 2``. Its 3 x 3 centre is the guard
+area. The 16 cells with ``max(|i|, |j|) = 2`` are the reference cells.
+
+CFAR threshold
+~~~~~~~~~~~~~~
+
+The 16 reference cells are sorted in ascending order, ``s[0] <= ... <=
+s[15]``. With ``K = K_MINUS_1 + 1`` (1 to 16):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - quantity
+     - definition
+   * - noise estimate ``N``
+     - ``max(s[K - 1], NOISE_FLOOR)``, 16 bits
+   * - threshold ``T``
+     - ``(N * ALPHA) >> 4``, 20 bits; ALPHA is unsigned with four
+       fraction bits
+   * - margin ``M``
+     - ``C - T`` where ``C`` is the CUT, defined when ``C > T``, 16 bits
+
+The noise floor keeps the estimate above zero where a subtraction has left
+many reference cells at zero. Without it every threshold there would be zero
+and residue cells would qualify.
+
+Peak qualifier
+~~~~~~~~~~~~~~
+
+The qualifier follows the DERIV peak finder ("Design electronics for cluster
+counting and production of a 4-channel prototype", section 3): thresholds on
+amplitude and first difference, and the sign of the second difference, all
+in units of the noise estimate. It is applied along delay (neighbours ``L``
+at ``x - 1`` and ``R`` at ``x + 1``) and along Doppler (``U`` at ``y - 1``
+and ``D`` at ``y + 1``). Each threshold has four fraction bits.
+
+A CUT qualifies when all of these hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - condition
+   * - CFAR
+     - ``C > T``
+   * - absolute minimum
+     - ``C >= MIN_AMP``
+   * - amplitude
+     - ``C >= (N * QUAL_AMP) >> 4``
+   * - rise in delay
+     - ``C >= L + ((N * RISE_DELAY) >> 4)``
+   * - fall in delay
+     - ``C >= R``
+   * - second difference in delay
+     - ``L + R < 2 C``
+   * - rise in Doppler
+     - ``C >= U + ((N * RISE_DOPPLER) >> 4)``
+   * - fall in Doppler
+     - ``C >= D``
+   * - second difference in Doppler
+     - ``L + R`` replaced by ``U + D``: ``U + D < 2 C``
+
+Sums are formed without overflow (21 bits). A qualified CUT is a candidate
+``(x, y, C, M)``.
+
+Candidate order
+~~~~~~~~~~~~~~~
+
+Candidate ``a`` is stronger than ``b`` when ``a.C > b.C``, or when the
+amplitudes are equal and ``a`` comes first in scan order. This is a total
+order, and every choice below follows it.
+
+Candidate table and drop records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds at most 16 candidates. A candidate is offered as follows:
+
+1. If the table holds fewer than 16, the candidate is added.
+2. Otherwise the weaker of the candidate and the weakest entry is dropped,
+   and the other is kept.
+
+A dropped candidate updates the drop record of its row ``y``. Each interior
+row has a record ``(present, amplitude, x_lo, x_hi)``: present is set, the
+amplitude becomes the larger of the two, and ``x_lo`` and ``x_hi`` widen to
+include the candidate's ``x``.
+
+Invalidating a rectangle removes every entry inside it. Records are not
+changed by it.
+
+Tile processing
+~~~~~~~~~~~~~~~
+
+For each tile, the table and the records are cleared, and then:
+
+1. CFAR pass. Every CUT is tested in scan order, and every candidate is
+   offered. The number of candidates is the trailer's QUALIFIED field.
+2. Extractions, ``e = 0`` up to ``min(MAX_EXTRACT, 8) - 1``. Each starts
+   with recovery, then selection.
+
+   a. Recovery. Let ``R`` be the present record with the largest amplitude
+      (ties go to the lower row) and ``B`` the strongest entry. If ``R``
+      exists and the table is empty or ``R.amplitude >= B.C``, recovery
+      needs row ``R``. Its charge is ``R.x_hi - R.x_lo + 1 + 24`` window
+      steps. If the charge fits in what is left of RECOVERY_BUDGET, the
+      charge is spent, the record is cleared, the entries of row ``R`` in
+      ``[x_lo, x_hi]`` are invalidated, the CUTs of that span are tested
+      again in scan order, their candidates are offered, RECOVERED is set,
+      and recovery is repeated. If it does not fit, INEXACT is set and
+      recovery is off for the rest of the tile.
+   b. Selection. If the table is empty, the tile's extractions end.
+      Otherwise the strongest entry ``P`` is reported as detection ``e``.
+   c. Subtraction. For every cell ``(x, y)`` of the tile with
+      ``|x - P.x| <= 4`` and ``|y - P.y| <= 4``, with template coefficient
+      ``c = TEMPLATE[9 (y - P.y + 4) + (x - P.x + 4)]``, the product
+      ``s = min((P.C * c) >> 15, 65535)`` is subtracted from the residual,
+      saturating at zero. Cells outside the tile are skipped.
+   d. Re-test. The entries with ``|x - P.x| <= 6`` and ``|y - P.y| <= 6``
+      are invalidated. Then the CUTs of that region, clipped to the
+      interior, are tested again on the residual in scan order and their
+      candidates are offered.
+
+3. Trailer, with the count of detections and the flags.
+
+Recovery makes the selection exact: the reported peak is always the
+strongest candidate of the current residual. Row spans are an upper bound
+of what was dropped, so a recovery may find nothing new. RECOVERY_BUDGET
+bounds the time that recovery can take in a tile, so that a line-rate stream
+is never held back (see the cycle budget). A tile whose budget runs out sets
+INEXACT, and its later selections take the strongest entry of the table.
+
+Template coefficients are unsigned with 15 fraction bits (0x8000 is 1.0).
+The residual of a tile lives in the tile store in place of the map and is
+not sent out.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - name
+     - bits
+     - reset
+     - format
+   * - K_MINUS_1
+     - 4
+     - 11
+     - ordered statistic ``K = K_MINUS_1 + 1``, 1 to 16
+   * - ALPHA
+     - 8
+     - 0x30
+     - threshold factor, 4.4 unsigned
+   * - NOISE_FLOOR
+     - 16
+     - 16
+     - lowest noise estimate, cell units
+   * - MIN_AMP
+     - 16
+     - 64
+     - lowest qualifying CUT, cell units
+   * - QUAL_AMP
+     - 8
+     - 0x20
+     - amplitude threshold, 4.4 in units of ``N``
+   * - RISE_DELAY
+     - 8
+     - 0x08
+     - first-difference threshold in delay, 4.4 in units of ``N``
+   * - RISE_DOPPLER
+     - 8
+     - 0x08
+     - first-difference threshold in Doppler, 4.4 in units of ``N``
+   * - MAX_EXTRACT
+     - 4
+     - 8
+     - extractions a tile, 0 to 8 (larger values act as 8)
+   * - RECOVERY_BUDGET
+     - 11
+     - 384
+     - recovery charge allowed a tile, window steps
+   * - TEMPLATE[0..80]
+     - 16
+     - 0x8000 at 40, else 0
+     - point-spread template, 1.15 unsigned
+
+The reference model in ``model/cfar_model.py`` implements this section bit
+for bit, and is the oracle of the testbench.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``, on ``clk`` with the synchronized core
+reset unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - function
+   * - ``cfar_top``
+     - ports, unit instances, reset synchronizer, ``LANES`` parameter
+   * - ``tile_writer``
+     - map stream input, framing, tile numbers, half states
+   * - ``tile_store``
+     - eight SRAMs in halves H0 and H1 of four banks, port multiplexers
+   * - ``window_former``
+     - walks a rectangle of CUTs, one window a cycle, from five Doppler rows
+   * - ``os_sorter``
+     - pipelined 16-input odd-even merge sort
+   * - ``cfar_threshold``
+     - k-th value, noise floor, threshold multiply
+   * - ``peak_qualifier``
+     - qualifier tests and margin
+   * - ``candidate_table``
+     - 16 sorted entries, drop records, invalidation, strongest entry and
+       strongest record
+   * - ``clean_engine``
+     - tile sequencing, recovery, selection, report, subtraction over
+       ``LANES`` lanes, re-test
+   * - ``psf_template``
+     - 81 coefficients in flip-flops
+   * - ``report_buffer``
+     - report SRAM as a circular buffer, 64-bit output stream
+   * - ``ahb_bridge``
+     - AHB-Lite slave on ``hclk``, request and acknowledge handshake
+   * - ``cfar_regs``
+     - registers, counters and interrupt in the core domain
+   * - ``sram_256x32``
+     - wrapper of the SRAM macro, with a read register on each port
+   * - ``clock_gate``
+     - wrapper of sky130_fd_sc_hd__sdlclkp_4
+   * - ``sync_2ff``
+     - two-stage synchronizer
+   * - ``reset_sync``
+     - reset synchronizer with test bypass
+
+Pipeline
+~~~~~~~~
+
+One window enters the pipeline each cycle. The window former gives the 16
+reference cells to ``os_sorter`` and the CUT, ``L``, ``R``, ``U``, ``D``,
+position and a last-of-region flag as side data that travels alongside.
+``cfar_threshold`` takes two stages (k-th select with the floor, then the
+multiply). ``peak_qualifier`` takes two stages (the three threshold
+multiplies, then the compares). Qualified results are offered to the
+candidate table in the cycle after they leave the qualifier. The latency
+from a window to its offer is at most 20 cycles.
+
+The sorter is Batcher's odd-even merge network for 16 inputs: 63
+compare-exchange elements in 10 layers, with a register after every two
+layers (5 stages).
+
+Tile store
+~~~~~~~~~~
+
+Cell ``(x, y)`` lies in bank ``y mod 4`` at word ``32 (y div 4) + (x div 2)``,
+bits 15:0 for even ``x`` and 31:16 for odd ``x``. One half holds one tile,
+so each bank holds 8 rows of 32 words, all 256 words.
+
+The writer fills one half through port 0. The processing half serves the
+window former on port 1, and on port 0 when no write is due. The CLEAN
+subtraction reads on port 1 and writes on port 0. A word is never read on
+one port in the cycle that the other port writes it, because the macro's
+result is undefined there.
+
+Read data are valid after the falling edge of the clock, so every read
+port's data goes into a register inside ``sram_256x32`` with no logic in
+front. A read presented in cycle ``t`` is in that register in cycle
+``t + 2``.
+
+Window former
+~~~~~~~~~~~~~
+
+The window former takes a rectangle of CUTs (``x_lo``, ``x_hi``, ``y_lo``,
+``y_hi``) and issues its windows in scan order, one a cycle, with no bubble
+at row starts. A window row of five Doppler rows spans all four banks, and
+the bank of rows ``y - 2`` and ``y + 2`` is read twice, so each bank serves
+at most two words every two cycles on port 1. At a row start it keeps the
+first columns of the four rows that the next window row shares, and fetches
+the new row ahead, so the next row begins without a gap.
+
+CLEAN engine
+~~~~~~~~~~~~
+
+Lane ``2 b + h`` serves bank ``b``, half-word ``h``. With ``LANES = 8`` each
+bank reads, subtracts and writes one word a cycle. A 9 x 9 region spans
+nine rows, of which one bank holds three, each up to five words, so the
+subtraction issues in 15 cycles. With ``LANES = 4`` lane ``b`` serves one
+cell of bank ``b`` a cycle and the subtraction issues in 30 cycles.
+
+The products ``P.C * c`` depend only on the registered peak amplitude, so
+each lane's two-stage multiply runs alongside the address and read. From
+the registered peak, the first residual write is taken by the SRAM at the
+fourth edge after the address leaves, and at most 7 cycles after the peak
+register is loaded. A testbench assertion holds this bound.
+
+Re-test of the 13 x 13 region follows the subtraction. Each re-test row
+reads residual rows ``y - 2`` to ``y + 2``, which are all written before
+re-test starts.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A tile arrives every 4,096 cycles at line rate (41 Mcells/s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - phase
+     - cycles
+   * - CFAR pass, 1,680 windows and latency
+     - 1,720
+   * - 8 extractions: selection, subtraction start, up to 169 re-test
+       windows, latency
+     - 8 x 225 = 1,800
+   * - hand-over and trailer
+     - 100
+   * - recovery, at most RECOVERY_BUDGET (reset value)
+     - 384
+   * - total
+     - 4,004
+
+The testbench's workload run prints ``FIGURE tile_cycles N``, the most
+cycles that any tile held the processing half (register TILE_CYCLES). The
+limit is 4,096.
+
+Memories
+--------
+
+All nine memories are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+port 0 read-write, port 1 read-only) behind ``sram_256x32``. Eight form the
+tile store. The ninth is the report buffer: 128 beats of two words, written
+on port 0 by the CLEAN engine and read on port 1 for the output stream.
+Extraction stalls while the buffer cannot take a whole beat.
+
+The macros have typical timing views only. Sign-off derates them by 10%, and
+every figure that depends on them is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything except ``ahb_bridge``, which runs on ``hclk``.
+The bridge holds the address, direction and write data of an access stable
+and raises a request, which a two-stage synchronizer brings into the core
+domain. ``cfar_regs`` carries out the access once, on the request's rising
+edge, and raises an acknowledge with the read data and the error flag held
+stable. The bridge waits for the synchronized acknowledge, answers, drops
+the request and waits for the acknowledge to fall before it takes the next
+access (four-phase handshake). The payload registers of both directions
+have no reset.
+
+``rst_n`` asserts asynchronously and is released through ``reset_sync``.
+``hresetn`` is released synchronously to ``hclk`` by the fabric, so the
+bridge takes it directly and its release is timed as an ``hclk`` input. The
+core reset state reaches the bridge through a synchronizer, so that the
+bridge answers ERROR while the core is in reset. ``irq`` is a level in the
+core domain, synchronized to ``hclk``.
+
+Clock gates (``clock_gate``, test enable on ``scan_en``) stop the template,
+the candidate table, the sorter pipeline and the CLEAN lanes when they are
+idle.
+
+Test
+----
+
+Every flip-flop becomes a scan flip-flop in eight chains stitched by
+placement: seven on ``clk`` balanced by length, one on ``hclk``. No chain
+ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 82 MHz, ``hclk`` 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz on both
+   * - ``capture``
+     - 0
+     - 1
+     - 25 MHz on both, one clock pulsed per capture
+
+``test_mode`` bypasses the reset synchronizer so that ``rst_n`` drives the
+core flip-flops directly. A capture cycle pulses only ``clk`` or only
+``hclk``, never both, because a capture with both would race between the
+small ``hclk`` tree and the die-wide ``clk`` tree at the bridge, and the
+crossings carry no hold check.
