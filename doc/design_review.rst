@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+customer's requirements by reviewers who had no part in it. Each finding
+below gives the case that fails, its severity, the change made and the test
+or run that covers it. The state column gives the project's status at the
+commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - A strong target whose ripples give 15 qualified peaks inside its
+       13 x 13 region fills the candidate table, seven weaker isolated
+       targets are dropped, and after the first extraction the tile
+       reports one target instead of eight.
+     - high
+     - Drops are recorded for each row with their amplitude and delay span.
+       Before a selection, a record at least as strong as the best entry
+       (or any record when the table is empty) has its span re-tested.
+       The trailer flags RECOVERED.
+     - bench runs ``workload`` (tile 5) and ``review`` against the model
+     - open until the bench passes
+   * - R2
+     - After a well-matched subtraction about half the 9 x 9 cells are
+       zero, the noise estimate becomes zero for small K, and residue
+       cells of one LSB qualify.
+     - high
+     - NOISE_FLOOR under the estimate and MIN_AMP on qualification, in the
+       specification, the model and the RTL.
+     - bench run ``review`` (noiseless target, zero-heavy residual)
+     - open until the bench passes
+   * - R3
+     - The cycle budget undercounted an extraction, so a tile took 4,100 to
+       4,400 cycles.
+     - high
+     - No bubble at row starts, re-test after the subtraction, latency cap
+       of 20 cycles, LANES 4 or 8 only, budget 3,620 cycles plus the
+       recovery budget.
+     - bench run ``workload``, FIGURE tile_cycles against 4,096
+     - open until the bench passes
+   * - R4
+     - Relay registers on long wires made the CLEAN loop 10 cycles.
+     - high
+     - Products from the registered amplitude alongside the read, wires
+       timed within one stage, lanes placed by bank, first write at the
+       fourth edge.
+     - assertion in ``clean_engine`` (at most 7 cycles), placed timing
+     - open
+   * - R5
+     - An AHB-Lite access in the first ``hclk`` cycle after ``hresetn`` was
+       lost while a reset synchronizer still held the bridge.
+     - high
+     - The bridge takes ``hresetn`` directly, and its release is timed as
+       an ``hclk`` input.
+     - bench run ``resets`` (access in the first cycle)
+     - open until the bench passes
+   * - R6
+     - A 10 ns bound on the reset inputs cannot be met in the scan modes.
+     - high
+     - set_max_delay on ``rst_n`` in ``func`` only, timed as an input in
+       ``capture``, held by case analysis in ``shift``.
+     - sign-off timing in every mode
+     - open
+   * - R7
+     - A partial tile kept the block busy, so every configuration write
+       returned ERROR until ``rst_n``.
+     - medium
+     - Clearing ENABLE discards a partial tile, ``tuser`` in mid-tile starts
+       a new one, and idle does not count a partial tile.
+     - bench run ``disable``
+     - open until the bench passes
+   * - R8
+     - The insertion delay cap of 3.5 ns was at risk with sinks 3 mm from
+       the clock pin.
+     - medium
+     - A designed trunk and H-tree of clkbuf_16 stages into the row gaps
+       and channels.
+     - own insertion-delay script on the final layout
+     - open, clock tree not built yet
+   * - R9
+     - A report SRAM turned to face east leaves its supply bars parallel to
+       the met5 straps and unconnected.
+     - medium
+     - Every SRAM R0 or MX.
+     - CI floorplan check, sign-off grid and macros
+     - open
+   * - R10
+     - Utilization was defined as sign-off's final figure, which includes
+       taps, scan, tree and repair.
+     - medium
+     - 46% is the starting figure of the floorplan database; sign-off's
+       figure is reported beside it.
+     - CI floorplan check
+     - open
+
+The non-reset scan flip-flop sdfxtp_1 has four inputs and drive strength 1,
+so the kit update bans it and the ECO resizes every instance.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - A bright target with 25 sidelobe maxima fills the table. The first
+       extraction invalidates it all, and re-testing the 28 rows that hold
+       dropped peaks costs 1,700 cycles, so a tile took 5,320 cycles and a
+       line-rate stream stalled.
+     - high
+     - Drop records keep their delay span, so a recovery re-tests only the
+       span. Recovery is charged span plus 24 steps against
+       RECOVERY_BUDGET (384 at reset), which keeps every tile within
+       4,096 cycles. A tile that runs out sets INEXACT and selects from
+       the table.
+     - bench run ``workload`` (tile 3), ``inexact``
+     - open until the bench passes
+   * - S2
+     - After an early ``tlast`` the writer discarded to the next ``tlast``,
+       so the following good tile was lost.
+     - high
+     - Discarding follows only a missing ``tlast``. After an early
+       ``tlast`` the next beat starts a tile. ``tuser`` always ends
+       discarding.
+     - bench runs ``framing`` and ``disable``
+     - open until the bench passes
+   * - S3
+     - ``hresetn`` asserted just before the core samples a request could
+       clear address and data bits at different times and write a wrong
+       register.
+     - high
+     - The payload registers of both handshake directions have no reset.
+       Only request, acknowledge and state are reset.
+     - bench run ``resets`` (sweep of the reset across a transfer)
+     - open until the bench passes
+   * - S4
+     - Tile numbers were undefined after a dropped tile, so targets could
+       be placed one tile off.
+     - medium
+     - Zero at each ``tuser``, plus one at each ``tlast`` including dropped
+       and discarded beats, UNCERTAIN after a missing ``tlast`` or
+       ``rst_n`` until the next ``tuser``.
+     - bench run ``framing``
+     - open until the bench passes
+   * - S5
+     - A capture that pulses both clocks races between the small ``hclk``
+       tree and the die-wide ``clk`` tree at the bridge, where the
+       crossings carry no hold check.
+     - medium
+     - Each capture pulses only ``clk`` or only ``hclk``. This is a rule for
+       pattern generation, given in the specification and the
+       integration notes.
+     - integration notes, scan hand-off
+     - closed in the documents
