@@ -167,19 +167,26 @@ rules below in this order to each accepted beat.
        discards beats up to and including the next ``tlast``. The tile
        number becomes uncertain.
 
+A ``tuser`` beat first resets the writer and is then taken through the
+remaining rules as beat 0, so ``tuser`` and ``tlast`` on one beat give an
+early ``tlast``. A DISCARD event is counted only when at least one beat of an
+unfinished tile is held, so a ``tuser`` while discarding is not one.
+
 The tile number is 10 bits. It is 0 for the tile that starts with ``tuser``
 and increases by one after every accepted beat with ``tlast``, including
 beats of dropped tiles and discarded beats, and wraps at 1,024. The number
 is uncertain after ``rst_n`` and after a missing ``tlast``, until the next
-``tuser``. Trailers of tiles numbered while uncertain carry the UNCERTAIN
-flag.
+``tuser``. Beat 1,023 without ``tlast`` does not advance the number, and the
+``tlast`` that ends the discarding does. Trailers of tiles received while the
+number was uncertain carry the UNCERTAIN flag.
 
 ``s_axis_map_tready`` is high when the core domain is out of reset,
 CTRL.ENABLE is set, and either a half of the tile store is free to fill or
 the writer is discarding. Clearing ENABLE discards a partial tile (DISCARD
 event). After ENABLE is set again, the next beat is beat 0 of a new tile, so
 the rest of an interrupted tile is received as a short tile and dropped at
-its early ``tlast``.
+its early ``tlast``. Clearing ENABLE also ends discarding, and leaves the
+tile number and UNCERTAIN as they are.
 
 Detection stream
 ----------------

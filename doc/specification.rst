@@ -112,7 +112,10 @@ The table holds at most 16 candidates. A candidate is offered as follows:
 A dropped candidate updates the drop record of its row ``y``. Each interior
 row has a record ``(present, amplitude, x_lo, x_hi)``: present is set, the
 amplitude becomes the larger of the two, and ``x_lo`` and ``x_hi`` widen to
-include the candidate's ``x``.
+include the candidate's ``x``. A record that was not present takes the
+candidate's amplitude and ``x_lo = x_hi = x``. Drops in the pass, in
+recoveries and in re-tests all update the records, so a record that was just
+cleared can come back.
 
 Invalidating a rectangle removes every entry inside it. Records are not
 changed by it.
@@ -150,6 +153,15 @@ For each tile, the table and the records are cleared, and then:
       candidates are offered.
 
 3. Trailer, with the count of detections and the flags.
+
+Recovery runs before every extraction, the first included, and never after
+the last, so MAX_EXTRACT 0 gives none. A charge that does not fit is not
+spent, and the trailer's RECOVERY is what was spent. When the table is empty
+the extractions end, even if records remain. The subtraction covers apron
+cells too, and the product saturates before it is subtracted. Invalidation
+uses the unclipped ``+-6`` rectangle. AMPLITUDE and MARGIN of a detection come
+from the candidate's latest test, which equals the current cell value,
+because every cell that a subtraction can reach is tested again.
 
 Recovery makes the selection exact: the reported peak is always the
 strongest candidate of the current residual. Row spans are an upper bound
