@@ -285,8 +285,9 @@ One window enters the pipeline each cycle. The window former gives the 16
 reference cells to ``os_sorter`` and the CUT, ``L``, ``R``, ``U``, ``D``,
 position and a last-of-region flag as side data that travels alongside.
 ``cfar_threshold`` takes two stages (k-th select with the floor, then the
-multiply). ``peak_qualifier`` takes two stages (the three threshold
-multiplies, then the compares). Qualified results are offered to the
+multiply). ``peak_qualifier`` takes two stages: the three threshold
+multiplies with every test that needs no product, then the three compares
+against the products. Qualified results are offered to the
 candidate table in the cycle after they leave the qualifier. The latency
 from a window to its offer is at most 20 cycles.
 

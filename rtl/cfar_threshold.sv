@@ -17,4 +17,40 @@ module cfar_threshold #(
     output logic [19:0]           out_threshold,
     output logic [SIDE_WIDTH-1:0] out_side
 );
+
+    logic                  noise_valid;
+    logic [15:0]           noise;
+    logic [SIDE_WIDTH-1:0] noise_side;
+
+    // k-th value raised to the noise floor
+    logic [15:0] kth_value;
+
+    assign kth_value = in_sorted[k_minus_1];
+
+    always_ff @(posedge clk) begin
+        noise <= (kth_value > noise_floor) ? kth_value : noise_floor;
+        noise_side <= in_side;
+    end
+
+    // threshold multiply
+    logic [23:0] product;
+
+    assign product = noise * alpha;
+
+    always_ff @(posedge clk) begin
+        out_noise <= noise;
+        out_threshold <= product[23:4];
+        out_side <= noise_side;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            noise_valid <= in_valid;
+            out_valid <= noise_valid;
+        end
+    end
+
 endmodule

@@ -22,4 +22,108 @@ module peak_qualifier #(
     output logic [15:0]           res_amp,
     output logic [15:0]           res_margin
 );
+
+    // side data fields
+    logic [15:0] cut;
+    logic [15:0] left;
+    logic [15:0] right;
+    logic [15:0] up;
+    logic [15:0] down;
+
+    assign cut = in_side[15:0];
+    assign left = in_side[31:16];
+    assign right = in_side[47:32];
+    assign up = in_side[63:48];
+    assign down = in_side[79:64];
+
+    // threshold multiplies
+    logic [23:0] amp_product;
+    logic [23:0] delay_product;
+    logic [23:0] doppler_product;
+
+    assign amp_product = in_noise * qual_amp;
+    assign delay_product = in_noise * rise_delay;
+    assign doppler_product = in_noise * rise_doppler;
+
+    // Tests that need no product are made beside the multiplies and kept as one
+    // bit. Each rise test is split into C >= L here and C - L >= rise in the next
+    // stage, which then holds compares only.
+    logic [16:0] delay_sum;
+    logic [16:0] doppler_sum;
+    logic        local_pass;
+
+    assign delay_sum = {1'b0, left} + {1'b0, right};
+    assign doppler_sum = {1'b0, up} + {1'b0, down};
+
+    assign local_pass = ({4'd0, cut} > in_threshold)
+                      & (cut >= min_amp)
+                      & (cut >= left)
+                      & (cut >= right)
+                      & (cut >= up)
+                      & (cut >= down)
+                      & (delay_sum < {cut, 1'b0})
+                      & (doppler_sum < {cut, 1'b0});
+
+    logic        test_valid;
+    logic        test_pass;
+    logic        test_last;
+    logic [5:0]  test_x;
+    logic [4:0]  test_y;
+    logic [15:0] test_cut;
+    logic [15:0] test_left_gap;
+    logic [15:0] test_up_gap;
+    logic [15:0] test_margin;
+    logic [19:0] amp_threshold;
+    logic [19:0] delay_rise;
+    logic [19:0] doppler_rise;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            test_valid <= 1'b0;
+        end else begin
+            test_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        test_pass <= local_pass;
+        test_last <= in_side[91];
+        test_x <= in_side[85:80];
+        test_y <= in_side[90:86];
+        test_cut <= cut;
+        test_left_gap <= cut - left;
+        test_up_gap <= cut - up;
+        test_margin <= cut - in_threshold[15:0];
+        amp_threshold <= amp_product[23:4];
+        delay_rise <= delay_product[23:4];
+        doppler_rise <= doppler_product[23:4];
+    end
+
+    // amplitude and rise tests
+    logic qualified;
+
+    assign qualified = test_pass
+                     & ({4'd0, test_cut} >= amp_threshold)
+                     & ({4'd0, test_left_gap} >= delay_rise)
+                     & ({4'd0, test_up_gap} >= doppler_rise);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_valid <= 1'b0;
+            res_qualified <= 1'b0;
+            res_last <= 1'b0;
+        end else begin
+            res_valid <= test_valid;
+            res_qualified <= test_valid & qualified;
+            res_last <= test_valid & test_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        res_x <= test_x;
+        res_y <= test_y;
+        res_amp <= test_cut;
+        res_margin <= test_margin;
+    end
+
 endmodule
