@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=gaps +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=framing +seed=5",
+      "+test=disable +seed=6",
+      "+test=edges +seed=7",
+      "+test=recovery +seed=8",
+      "+test=registers +seed=9",
+      "+test=resets +seed=10",
+      "+test=random +seed=11",
+      "+test=resets +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfar_model.py",

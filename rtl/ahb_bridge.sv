@@ -48,9 +48,12 @@ module ahb_bridge (
         .q     (ack_sync)
     );
 
+    // kept out of hresetn, so that the slave sees the core's true reset state
+    // from its first cycle after hresetn and never raises a request into a
+    // core that is still in reset
     sync_2ff u_core_reset_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (1'b1),
         .d     (core_in_reset),
         .q     (core_reset_sync)
     );

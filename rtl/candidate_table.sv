@@ -88,8 +88,10 @@ module candidate_table (
     logic                     clock_enable;
     logic                     gated_clk;
 
-    // clock gate
-    assign clock_enable = clear
+    // clock gate, also open during reset so that a simulation starting with
+    // the reset low still loads the reset values
+    assign clock_enable = !rst_n
+                          | clear
                           | offer_valid
                           | offer_taken
                           | inval_valid

@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR = build/cfar
+RESULTS_DIR = $(BUILD_DIR)/results
+KIT_COPY_DIR = $(BUILD_DIR)/kit
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+NUM_CORES = 4
+
+# Runs repeat exactly only at a fixed thread count, so every step gets the same one.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(RESULTS_DIR) \
+	LOG_DIR=$(CURDIR)/$(BUILD_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD_DIR)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	CFAR_SCAN_EN_FREE=1
+
+KIT_COPIES = $(KIT_COPY_DIR)/$(SRAM).lef $(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: all synth floorplan place cts route final ci-flow early check-floorplan bench cells clean-flow
+
+all: place
+
+$(KIT_COPIES) &: flow/kit_copies.tcl
+	tclsh flow/kit_copies.tcl $(KIT_COPY_DIR)
+
+# synthesis
+synth: $(KIT_COPIES)
+	$(ORFS) synth
+	$(MAKE) --no-print-directory cells
+
+cells:
+	tclsh flow/synth_cells.tcl $(BUILD_DIR)/reports/synth_stat.txt
+
+# floorplan, macros, pins, taps, power grid
+floorplan: synth
+	$(ORFS) floorplan
+
+# placement through detailed placement
+place: floorplan
+	$(ORFS) place
+
+# later stages, stock for now
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# continuous integration: global placement, early sign-off, floorplan check
+ci-flow: $(KIT_COPIES)
+	$(ORFS) $(CURDIR)/$(RESULTS_DIR)/3_3_place_gp.odb
+	status=0; \
+	$(MAKE) --no-print-directory early || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+early:
+	signoff run signoff/cfar.toml -j $(NUM_CORES) --early $(RESULTS_DIR)/3_3_place_gp.odb --out $(BUILD_DIR)/early
+
+check-floorplan:
+	openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+bench:
+	signoff run signoff/cfar.toml -j $(NUM_CORES) --only lock,design,bench
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# restarts one stage of the flow from its saved database, such as do-floorplan or do-place
+do-%:
+	$(ORFS) $@

@@ -1,0 +1,56 @@
+export DESIGN_NAME = cfar_top
+export DESIGN_NICKNAME = cfar
+export PLATFORM = sky130hd
+
+BUILD_DIR = build/cfar
+KIT_COPY_DIR = $(BUILD_DIR)/kit
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# sources and views
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/cfar_func.sdc
+
+export ADDITIONAL_LEFS = $(KIT_COPY_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# The SRAM has a typical view only, so it stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12195
+
+# floorplan
+export FLOORPLAN_TARGET_UTILIZATION = 46
+export FLOORPLAN_ASPECT = 4:3
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/prepare_legalize.tcl
+
+# later stages
+export PRE_CTS_TCL = flow/prepare_legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/prepare_legalize.tcl
+
+# timing repair
+export HOLD_SLACK_MARGIN = 0.15
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,39 @@
+
+set macro sky130_sram_1kbyte_1rw1r_32x256_8
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set out [lindex $argv 0]
+file mkdir $out
+
+proc slurp {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc spit {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# liberty without the address and mask slew limit
+# The 0.04 ns limit is met by no cell and stops repair_design at the slow corner.
+# The SDC sets the limit that these pins are held to instead.
+set liberty [slurp $kit/lib/${macro}_TT_1p8V_25C.lib]
+set count [regsub -all {\n[ \t]*max_transition[ \t]*:[ \t]*0\.04[ \t]*;} $liberty {} liberty]
+if {$count == 0} {
+    error "no 0.04 ns max_transition found in the SRAM liberty"
+}
+spit $out/${macro}_TT_1p8V_25C.lib $liberty
+puts "liberty: removed $count pin slew limits"
+
+# lef with antenna gate area on every input
+# The kit LEF has no antenna values, so check_antennas cannot see nets into the macro.
+set lef [slurp $kit/lef/$macro.lef]
+set count [regsub -all {(\n[ \t]*DIRECTION INPUT ;)} $lef "\\1\n      ANTENNAGATEAREA 0.06 ;" lef]
+if {$count == 0} {
+    error "no input pins found in the SRAM LEF"
+}
+spit $out/$macro.lef $lef
+puts "lef: antenna gate area on $count inputs"

@@ -1,0 +1,275 @@
+# Stitches the scan flip-flops into eight chains by location: chains 0 to 6 on clk, balanced by
+# length, and chain 7 on hclk. The first stage of a synchronizer is followed by its own second
+# stage and never ends a chain, because the crossing check reads the chain end as a foreign load.
+namespace eval ::scan_stitch {
+    set block [ord::get_db_block]
+    variable dbu [$block getDbUnitsPerMicron]
+    set clk_chains 7
+    variable band 20.0
+
+    proc driver_of {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return $iterm }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+        }
+        return NULL
+    }
+
+    proc signal_inputs {inst} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        return $nets
+    }
+
+    proc is_scan_flop {inst} {
+        set master [$inst getMaster]
+        return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+    }
+
+    proc is_single_input {inst} {
+        return [regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal|sdlclkp|dlclkp)} [[$inst getMaster] getName]]
+    }
+
+    # port that clocks a net, through buffers, inverters and clock gates
+    proc clock_root {net} {
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} { return "" }
+            if {[string match *dbBTerm* $driver]} { return [$driver getName] }
+            set inst [$driver getInst]
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm A] }
+            if {$clock_pin eq "NULL" || ![is_single_input $inst]} { return "" }
+            set net [$clock_pin getNet]
+        }
+        return ""
+    }
+
+    # flip-flops and ports in the fan-in of a net, a few gates deep
+    proc fanin_sources {net} {
+        set sources {}
+        set frontier [list $net]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                set driver [driver_of $net]
+                if {$driver eq "NULL"} continue
+                if {[string match *dbBTerm* $driver]} { lappend sources [$driver getName]; continue }
+                set inst [$driver getInst]
+                if {[[$inst getMaster] isSequential]} { lappend sources $inst; continue }
+                lappend next {*}[signal_inputs $inst]
+            }
+            set frontier [lrange $next 0 63]
+        }
+        return $sources
+    }
+
+    # scan flip-flops by clock
+    variable flops {}
+    variable domain {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            error "scan_stitch: [$inst getName] is not a rising-edge flip-flop, and chains have no lockup latch"
+        }
+        set root [clock_root [$clock_pin getNet]]
+        if {$root ni {clk hclk}} {
+            error "scan_stitch: [$inst getName] is clocked from '$root', not clk or hclk"
+        }
+        dict set domain $inst $root
+        lappend flops $inst
+    }
+
+    # synchronizer first stages: data from the other clock, or a constant under a reset port
+    set first_stages {}
+    foreach inst $flops {
+        set sources [fanin_sources [[$inst findITerm D] getNet]]
+        set foreign 0
+        foreach source $sources {
+            if {[string match *dbInst* $source] && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
+                set foreign 1
+            }
+        }
+        if {!$foreign && ![llength $sources]} {
+            foreach pin {RESET_B SET_B} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+                foreach source [fanin_sources [$iterm getNet]] {
+                    if {$source in {rst_n hresetn}} { set foreign 1 }
+                }
+            }
+        }
+        if {$foreign} { lappend first_stages $inst }
+    }
+
+    # each first stage travels with the flip-flop that its output feeds directly
+    variable second_of {}
+    foreach inst $first_stages {
+        set followers {}
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_scan_flop $load]} {
+                lappend followers $load
+            }
+        }
+        if {[llength $followers] == 1 && [lindex $followers 0] ni $first_stages} {
+            dict set second_of $inst [lindex $followers 0]
+        }
+    }
+    variable seconds [dict values $second_of]
+
+    proc location {inst} {
+        variable dbu
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+
+    # units of one or two flip-flops, with a place each
+    proc units_of {clock} {
+        variable flops
+        variable domain
+        variable second_of
+        variable seconds
+        set units {}
+        foreach inst $flops {
+            if {[dict get $domain $inst] ne $clock || $inst in $seconds} continue
+            set members [list $inst]
+            if {[dict exists $second_of $inst]} { lappend members [dict get $second_of $inst] }
+            lappend units [list {*}[location $inst] $members]
+        }
+        return $units
+    }
+
+    # Orders one group north along its west half and back south along its east half, in bands of
+    # alternating direction, so that a chain starts and ends near the south edge.
+    proc serpentine {units} {
+        variable band
+        set units [lsort -real -index 0 $units]
+        set half [expr {[llength $units] / 2}]
+        set ordered {}
+        foreach part [list [lrange $units 0 [expr {$half - 1}]] [lrange $units $half end]] direction {1 -1} {
+            set keyed {}
+            foreach unit $part {
+                lassign $unit x y
+                set row [expr {int(floor($y / $band))}]
+                set along [expr {$row % 2 ? -$x : $x}]
+                lappend keyed [list [expr {$direction * $row}] [expr {$direction * $along}] $unit]
+            }
+            foreach item [lsort -command compare_keys $keyed] { lappend ordered [lindex $item 2] }
+        }
+        return $ordered
+    }
+
+    proc compare_keys {left right} {
+        if {[lindex $left 0] != [lindex $right 0]} { return [expr {[lindex $left 0] < [lindex $right 0] ? -1 : 1}] }
+        if {[lindex $left 1] != [lindex $right 1]} { return [expr {[lindex $left 1] < [lindex $right 1] ? -1 : 1}] }
+        return 0
+    }
+
+    # clk units in vertical strips of equal flip-flop count, west to east
+    set clk_units [lsort -real -index 0 [units_of clk]]
+    set clk_count 0
+    foreach unit $clk_units { incr clk_count [llength [lindex $unit 2]] }
+    set groups {}
+    set group {}
+    set taken 0
+    set chain 0
+    foreach unit $clk_units {
+        lappend group $unit
+        incr taken [llength [lindex $unit 2]]
+        if {$chain < $clk_chains - 1 && $taken >= ($chain + 1) * $clk_count / double($clk_chains)} {
+            lappend groups $group
+            set group {}
+            incr chain
+        }
+    }
+    lappend groups $group
+    while {[llength $groups] < $clk_chains} { lappend groups {} }
+    lappend groups [units_of hclk]
+
+    # follows an input port through port buffers to the net that starts a chain
+    proc chain_head {bterm} {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]_chain]
+            $bterm connect $net
+        }
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+            if {[llength $loads] != 1 || ![regexp {__buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} { return $net }
+            set output [[[lindex $loads 0] getInst] findITerm X]
+            if {[$output getNet] eq "NULL"} {
+                set out_net [odb::dbNet_create [ord::get_db_block] [$bterm getName]_buffered]
+                $output connect $out_net
+            }
+            set net [$output getNet]
+        }
+    }
+
+    # Finds the pin that an output port's tie-off reaches, through port buffers, and moves it onto net.
+    proc chain_tail {bterm net} {
+        set sink $bterm
+        set tied [$bterm getNet]
+        while {$tied ne "NULL"} {
+            set driver [driver_of $tied]
+            if {$driver eq "NULL" || [string match *dbBTerm* $driver]} break
+            set inst [$driver getInst]
+            if {[regexp {__conb_} [[$inst getMaster] getName]]} break
+            if {![regexp {__buf_} [[$inst getMaster] getName]]} {
+                error "scan_stitch: [$bterm getName] is driven by [$inst getName], not by a tie-off"
+            }
+            set sink [$inst findITerm A]
+            set tied [$sink getNet]
+        }
+        if {$tied ne "NULL"} { $sink disconnect }
+        $sink connect $net
+        if {$tied ne "NULL"} {
+            set loads 0
+            foreach iterm [$tied getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {!$loads && [llength [$tied getBTerms]] == 0} {
+                set driver [driver_of $tied]
+                if {$driver ne "NULL" && ![string match *dbBTerm* $driver]} {
+                    set tie [$driver getInst]
+                    set others 0
+                    foreach iterm [$tie getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $tied} { incr others }
+                    }
+                    if {!$others} { odb::dbInst_destroy $tie }
+                }
+                odb::dbNet_destroy $tied
+            }
+        }
+    }
+
+    # stitch
+    set chain 0
+    foreach group $groups {
+        set order {}
+        foreach unit [serpentine $group] { lappend order {*}[lindex $unit 2] }
+        if {[llength $order] > 1 && [lindex $order end] in $first_stages} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+        set net [chain_head [$block findBTerm "scan_in\[$chain\]"]]
+        foreach inst $order {
+            [$inst findITerm SCD] connect $net
+            set q [$inst findITerm Q]
+            if {[$q getNet] eq "NULL"} {
+                $q connect [odb::dbNet_create $block [$inst getName]_scan_q]
+            }
+            set net [$q getNet]
+        }
+        chain_tail [$block findBTerm "scan_out\[$chain\]"] $net
+        puts "scan_stitch: chain $chain, [llength $order] flip-flops"
+        incr chain
+    }
+    puts "scan_stitch: [llength $first_stages] synchronizer first stages, [dict size $second_of] kept beside their second stage"
+}
+
+# buffers from timing-driven placement
+global_connect
