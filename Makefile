@@ -3,7 +3,7 @@ BUILD_DIR = build/cfar
 RESULTS_DIR = $(BUILD_DIR)/results
 KIT_COPY_DIR = $(BUILD_DIR)/kit
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
-NUM_CORES = 4
+NUM_CORES = 8
 
 # Runs repeat exactly only at a fixed thread count, so every step gets the same one.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 KIT_COPIES = $(KIT_COPY_DIR)/$(SRAM).lef $(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
-.PHONY: all synth floorplan place cts route final ci-flow early check-floorplan bench cells clean-flow
+.PHONY: all synth floorplan place cts route final ci ci-flow early check-floorplan bench bench-ci reset-x cells clean-flow
 
 all: place
 
@@ -67,6 +67,23 @@ check-floorplan:
 
 bench:
 	signoff run signoff/cfar.toml -j $(NUM_CORES) --only lock,design,bench
+
+# the bench with coverage and mutants, as CI runs it
+bench-ci:
+	signoff run signoff/cfar.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-bench
+
+# four-state simulation: no control output unknown after reset
+reset-x:
+	bash scripts/reset_x_check.sh $(BUILD_DIR)/reset_x
+
+# the test command of CI: every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in bench-ci reset-x ci-flow; do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -343,6 +343,71 @@ Re-test of the 13 x 13 region follows the subtraction. Each re-test row
 reads residual rows ``y - 2`` to ``y + 2``, which are all written before
 re-test starts.
 
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the full RTL counted the cells of each unit at both
+lane counts (run r02, sky130hd, hierarchical, with the delay-oriented ABC
+script). The block was planned at about 37,000 placed cells, and ``LANES``
+is the value whose count comes nearer, provided that it meets the cycle
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - ``LANES = 8``
+     - ``LANES = 4``
+     - plan
+   * - ``clean_engine``
+     - 27,188
+     - 15,783
+     - 12,000
+   * - ``os_sorter``
+     - 14,718
+     - 14,718
+     - 9,000
+   * - ``candidate_table``
+     - 14,326
+     - 14,302
+     - 3,000
+   * - ``peak_qualifier``
+     - 5,866
+     - 5,866
+     - 1,500
+   * - ``cfar_regs``
+     - 5,607
+     - 5,607
+     - 1,500
+   * - ``window_former``
+     - 4,287
+     - 4,289
+     - 2,000
+   * - ``cfar_threshold``
+     - 2,310
+     - 2,310
+     - 1,000
+   * - ``tile_store``, ``psf_template``, ``report_buffer``,
+       ``tile_writer``, wrappers and others
+     - 5,289
+     - 5,289
+     -
+   * - total
+     - 79,591
+     - 68,164
+     - 37,000
+   * - most cycles a tile held a half (workload run)
+     - 3,436
+     - 3,551
+     - 4,096
+
+``LANES`` is 4. Both counts are well above the plan. The candidate table
+holds about 1,500 bits of state (16 entries and 28 drop records) where the
+plan counted only the entries, the qualifier has three 16 x 8 multiplies,
+and the delay-oriented mapping that closes 82 MHz on sky130hd gives about
+1.8 times the cells of an area mapping.
+
 Cycle budget
 ~~~~~~~~~~~~
 

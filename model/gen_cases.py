@@ -250,6 +250,103 @@ def random_template(rng):
     return template
 
 
+def spike_scene_tile(seed, spikes, sigma=NOISE_SIGMA):
+    cells = rayleigh_cells(random.Random(seed), sigma)
+    tile = Tile(cells)
+    for x, y, amplitude in spikes:
+        cells[y][x] = amplitude
+        tile.targets.append((x, y, amplitude))
+    return tile
+
+
+def stronger_spikes(count):
+    return [(6 + 7 * index, 3, 15000 - 100 * index) for index in range(count)]
+
+
+def tie_tiles():
+    # Ties of equal amplitude are met after 0 to 6 stronger entries, so every upper slot of
+    # the table decides one. Each cell of a tie is offered while the other has been held for
+    # some cycles, because an offer right after the one before it is placed by another compare.
+    tiles = []
+    for count in range(7):
+        stronger = stronger_spikes(count)
+
+        # the right cell of an adjacent pair, at an x with bit 1 set, is re-tested on the region's left edge
+        spikes = [(24, 20, 20000), (17, 20, 9000), (18, 20, 9000)]
+        tiles.append(spike_scene_tile(7100 + count, stronger + spikes))
+
+        # the left cell of a pair on one row is re-tested on the region's right edge
+        spikes = [(10, 20, 20000), (16, 20, 9000), (18, 20, 9000)]
+        tiles.append(spike_scene_tile(7110 + count, stronger + spikes))
+
+    # the same across rows, with the re-tested cell on the region's last row
+    for seed, (x, y, x_first, x_second) in enumerate([(30, 14, 33, 25), (12, 18, 15, 8)]):
+        spikes = [(x, y, 20000), (x_first, y + 6, 7000), (x_second, y + 7, 7000)]
+        tiles.append(spike_scene_tile(7120 + seed, stronger_spikes(6) + spikes))
+    return tiles
+
+
+def region_edge_tiles(template):
+    tiles = []
+
+    # a target one row below the region, where bit 1 of y + 6 is clear
+    for seed, (x, y) in enumerate([(25, 10), (44, 3)]):
+        tile = spike_scene_tile(7200 + seed, [(x + 2, y + 7, 9000)])
+        add_response(tile.cells, template, x, y, 20000)
+        tile.targets.insert(0, (x, y, 20000))
+        tiles.append(tile)
+
+    # a target on the region's last row, where bit 1 of y + 6 is set; its margin changes with the subtraction
+    for seed, (x, y) in enumerate([(30, 8), (18, 13)]):
+        tile = spike_scene_tile(7210 + seed, [(x, y + 6, 12000)])
+        add_response(tile.cells, template, x, y, 20000)
+        tile.targets.insert(0, (x, y, 20000))
+        tiles.append(tile)
+    return tiles
+
+
+LANE_OFFSET = (3, 0)
+LANE_COEFFICIENT = 9 * (LANE_OFFSET[1] + 4) + LANE_OFFSET[0] + 4
+
+
+def lane_amplitudes(coefficient):
+    # amplitudes with bits 0 and 4 set whose products lie just above and just below a step of 2^15
+    candidates = [v for v in range(24000, 40000) if v & 0x11 == 0x11]
+    above = next((v for v in candidates if 1 <= (v * coefficient) % 0x8000 <= 8), None)
+    below = next((v for v in candidates if (v * coefficient) % 0x8000 >= 0x7FF8), None)
+    return above, below
+
+
+def lane_tiles(template):
+    # Each scene puts a target three cells right of a peak, so that the peak's product at that
+    # offset is computed by one lane, chosen by the bank and the parity of x. A product error
+    # of a few LSBs then changes the target's reported amplitude.
+    tiles = []
+    corners = [(8, 4), (38, 4), (8, 18), (38, 18)]
+    for amplitude in lane_amplitudes(template[LANE_COEFFICIENT]):
+        for parity in range(2):
+            tile = Tile(rayleigh_cells(random.Random(7300 + len(tiles)), NOISE_SIGMA))
+            for bank, (x, y) in enumerate(corners):
+                peak_x = x + (parity + 1) % 2
+                peak_y = y + (bank - y) % 4
+                add_response(tile.cells, template, peak_x, peak_y, amplitude)
+                add_response(tile.cells, template, peak_x + LANE_OFFSET[0], peak_y, 8000)
+                tile.cells[peak_y][peak_x] = amplitude
+                tile.targets += [(peak_x, peak_y, amplitude), (peak_x + LANE_OFFSET[0], peak_y, 8000)]
+            tiles.append(tile)
+    return tiles
+
+
+def retest_template():
+    template = model.default_template()
+
+    # a flat row four below the centre reaches the reference cells of a target six rows below the peak
+    for i in range(9):
+        template[72 + i] = 0x1000
+    template[LANE_COEFFICIENT] = next(c for c in range(0x3801, 0x5000, 2) if None not in lane_amplitudes(c))
+    return template
+
+
 # stream items
 
 def tile_beats(cells, length=model.BEATS_PER_TILE, last=True, user=False, offset=0):
@@ -425,6 +522,13 @@ def reset_after_case():
     return good_tiles_case("reset_after", model.Config(), tiles, reset_config=True)
 
 
+def retest_case():
+    template = retest_template()
+    config = replace(WORKLOAD_CONFIG, k_minus_1=12, rise_delay=0, template=template)
+    tiles = tie_tiles() + region_edge_tiles(template) + lane_tiles(template)
+    return good_tiles_case("retest", config, tiles)
+
+
 # checks
 
 def positions(tile):
@@ -556,6 +660,20 @@ def check_case(checks, case, result):
         for index, (tile, outcome) in enumerate(zip(case.tiles, tiles)):
             check_found_targets(checks, f"{name} tile {index}", tile, outcome, len(tile.targets))
 
+    elif name == "retest":
+        checks.expect(len(tiles) == len(case.tiles), f"{name}: {len(tiles)} tiles processed")
+        for index, (tile, outcome) in enumerate(zip(case.tiles, tiles)):
+            wanted = min(len(tile.targets), model.MAX_DETECTIONS)
+            check_found_targets(checks, f"{name} tile {index}", tile, outcome, wanted)
+            checks.expect(not outcome.recovered, f"{name} tile {index}: RECOVERED set")
+        for index in range(16):
+            tie = [(x, y) for x, y, amplitude in case.tiles[index].targets if amplitude in (7000, 9000)]
+            found = [p for p in detected(tiles[index]) if p in tie]
+            checks.expect(found and found[0] == min(tie, key=lambda p: (p[1], p[0])),
+                          f"{name} tile {index}: tie {tie} reported as {found}")
+        checks.expect(None not in lane_amplitudes(config.template[LANE_COEFFICIENT]),
+                      f"{name}: no amplitudes at a step of the lane product")
+
     elif name == "reset_after":
         checks.expect(case.reset_config and config == model.Config(), f"{name}: not the reset configuration")
         numbers = [(t.number, t.uncertain) for t in tiles]
@@ -565,7 +683,7 @@ def check_case(checks, case, result):
 
 
 CASES = [workload_case, random_case, edges_case, saturation_case, review_case, inexact_case,
-         framing_case, disable_case, backpressure_case, reset_after_case]
+         framing_case, disable_case, backpressure_case, reset_after_case, retest_case]
 
 
 def write_case(case, result, folder):

@@ -1,5 +1,5 @@
 module cfar_top #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -9,6 +9,12 @@ gds = "build/cfar/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/cfar/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# the kit's 0.04 ns slew limit on these pins is met by no cell
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns transition limit that no sky130hd cell meets; the pins are held to the SDC's 1.0 ns"
 
 [[mode]]
 name = "func"

@@ -1521,6 +1521,7 @@ module cfar_tb;
       "recovery": begin
         run_case("review", GAP_LINE_RATE, READY_ALWAYS);
         run_case("inexact", GAP_RANDOM, READY_RANDOM);
+        run_case("retest", GAP_LINE_RATE, READY_RANDOM);
       end
       "registers": register_test();
       "resets": reset_test();
