@@ -47,7 +47,8 @@ module peak_qualifier #(
 
     // Tests that need no product are made beside the multiplies and kept as one
     // bit. Each rise test is split into C >= L here and C - L >= rise in the next
-    // stage, which then holds compares only.
+    // stage, and the second differences are compared there from registered sums,
+    // so the next stage holds compares only.
     logic [16:0] delay_sum;
     logic [16:0] doppler_sum;
     logic        local_pass;
@@ -60,9 +61,7 @@ module peak_qualifier #(
                       & (cut >= left)
                       & (cut >= right)
                       & (cut >= up)
-                      & (cut >= down)
-                      & (delay_sum < {cut, 1'b0})
-                      & (doppler_sum < {cut, 1'b0});
+                      & (cut >= down);
 
     logic        test_valid;
     logic        test_pass;
@@ -73,6 +72,8 @@ module peak_qualifier #(
     logic [15:0] test_left_gap;
     logic [15:0] test_up_gap;
     logic [15:0] test_margin;
+    logic [16:0] test_delay_sum;
+    logic [16:0] test_doppler_sum;
     logic [19:0] amp_threshold;
     logic [19:0] delay_rise;
     logic [19:0] doppler_rise;
@@ -94,15 +95,19 @@ module peak_qualifier #(
         test_left_gap <= cut - left;
         test_up_gap <= cut - up;
         test_margin <= cut - in_threshold[15:0];
+        test_delay_sum <= delay_sum;
+        test_doppler_sum <= doppler_sum;
         amp_threshold <= amp_product[23:4];
         delay_rise <= delay_product[23:4];
         doppler_rise <= doppler_product[23:4];
     end
 
-    // amplitude and rise tests
+    // amplitude, rise and second-difference tests
     logic qualified;
 
     assign qualified = test_pass
+                     & (test_delay_sum < {test_cut, 1'b0})
+                     & (test_doppler_sum < {test_cut, 1'b0})
                      & ({4'd0, test_cut} >= amp_threshold)
                      & ({4'd0, test_left_gap} >= delay_rise)
                      & ({4'd0, test_up_gap} >= doppler_rise);
