@@ -45,26 +45,27 @@ module peak_qualifier #(
     assign delay_product = in_noise * rise_delay;
     assign doppler_product = in_noise * rise_doppler;
 
-    // Tests that need no product are made beside the multiplies and kept as one
-    // bit. Each rise test is split into C >= L here and C - L >= rise in the next
-    // stage, and the second differences are compared there from registered sums,
-    // so the next stage holds compares only.
+    // Tests that need no product are made beside the multiplies, one flag each,
+    // and combined in the next stage. Each rise test is split into C >= L here and
+    // C - L >= rise there, and the second differences are compared there from
+    // registered sums. The area mapping builds each compare as a ripple chain of
+    // about 9 ns, so a stage holds no more than one compare in series.
     logic [16:0] delay_sum;
     logic [16:0] doppler_sum;
-    logic        local_pass;
+    logic [5:0]  local_flags;
 
     assign delay_sum = {1'b0, left} + {1'b0, right};
     assign doppler_sum = {1'b0, up} + {1'b0, down};
 
-    assign local_pass = ({4'd0, cut} > in_threshold)
-                      & (cut >= min_amp)
-                      & (cut >= left)
-                      & (cut >= right)
-                      & (cut >= up)
-                      & (cut >= down);
+    assign local_flags[0] = {4'd0, cut} > in_threshold;
+    assign local_flags[1] = cut >= min_amp;
+    assign local_flags[2] = cut >= left;
+    assign local_flags[3] = cut >= right;
+    assign local_flags[4] = cut >= up;
+    assign local_flags[5] = cut >= down;
 
     logic        test_valid;
-    logic        test_pass;
+    logic [5:0]  test_flags;
     logic        test_last;
     logic [5:0]  test_x;
     logic [4:0]  test_y;
@@ -87,7 +88,7 @@ module peak_qualifier #(
     end
 
     always_ff @(posedge clk) begin
-        test_pass <= local_pass;
+        test_flags <= local_flags;
         test_last <= in_side[91];
         test_x <= in_side[85:80];
         test_y <= in_side[90:86];
@@ -105,7 +106,7 @@ module peak_qualifier #(
     // amplitude, rise and second-difference tests
     logic qualified;
 
-    assign qualified = test_pass
+    assign qualified = (&test_flags)
                      & (test_delay_sum < {test_cut, 1'b0})
                      & (test_doppler_sum < {test_cut, 1'b0})
                      & ({4'd0, test_cut} >= amp_threshold)
