@@ -23,9 +23,9 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# The area mapping gives 41,000 cells and -0.18 ns at global placement, against 68,000 cells and
-# a slower, larger placement with ABC_AREA = 1 (runs r03 and r04).
-export ABC_AREA = 0
+# The delay mapping costs 68,000 cells against 41,000, but the area mapping builds every compare
+# and multiply as a ripple chain and missed by 0.94 ns after placement (runs r03 to r05).
+export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12195

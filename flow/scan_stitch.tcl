@@ -252,8 +252,15 @@ namespace eval ::scan_stitch {
     foreach group $groups {
         set order {}
         foreach unit [serpentine $group] { lappend order {*}[lindex $unit 2] }
-        if {[llength $order] > 1 && [lindex $order end] in $first_stages} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        # end the chain on the last flip-flop that takes no data from the other clock
+        if {[lindex $order end] in $first_stages} {
+            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+                if {[lindex $order $index] ni $first_stages} break
+            }
+            if {$index >= 0} {
+                set last [lindex $order $index]
+                set order [concat [lreplace $order $index $index] [list $last]]
+            }
         }
         set net [chain_head [$block findBTerm "scan_in\[$chain\]"]]
         foreach inst $order {
