@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, each time against the
 customer's requirements by reviewers who had no part in it. Each finding
 below gives the case that fails, its severity, the change made and the test
 or run that covers it. The state column gives the project's status at the
-commit named in the README.
+commit named in the README. A run named there is a run of the testbench.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        (or any record when the table is empty) has its span re-tested.
        The trailer flags RECOVERED.
      - bench runs ``workload`` (tile 5) and ``review`` against the model
-     - open until the bench passes
+     - closed, the runs pass
    * - R2
      - After a well-matched subtraction about half the 9 x 9 cells are
        zero, the noise estimate becomes zero for small K, and residue
@@ -40,7 +40,7 @@ First review
      - NOISE_FLOOR under the estimate and MIN_AMP on qualification, in the
        specification, the model and the RTL.
      - bench run ``review`` (noiseless target, zero-heavy residual)
-     - open until the bench passes
+     - closed, the run passes
    * - R3
      - The cycle budget undercounted an extraction, so a tile took 4,100 to
        4,400 cycles.
@@ -49,7 +49,7 @@ First review
        of 20 cycles, LANES 4 or 8 only, budget 3,620 cycles plus the
        recovery budget.
      - bench run ``workload``, FIGURE tile_cycles against 4,096
-     - open until the bench passes
+     - closed, 3,551 cycles
    * - R4
      - Relay registers on long wires made the CLEAN loop 10 cycles.
      - high
@@ -57,7 +57,7 @@ First review
        timed within one stage, lanes placed by bank, first write at the
        fourth edge.
      - assertion in ``clean_engine`` (at most 7 cycles), placed timing
-     - open
+     - assertion holds in every run; placed timing of the loop not read yet
    * - R5
      - An AHB-Lite access in the first ``hclk`` cycle after ``hresetn`` was
        lost while a reset synchronizer still held the bridge.
@@ -65,14 +65,14 @@ First review
      - The bridge takes ``hresetn`` directly, and its release is timed as
        an ``hclk`` input.
      - bench run ``resets`` (access in the first cycle)
-     - open until the bench passes
+     - closed, the run passes
    * - R6
      - A 10 ns bound on the reset inputs cannot be met in the scan modes.
      - high
      - set_max_delay on ``rst_n`` in ``func`` only, timed as an input in
        ``capture``, held by case analysis in ``shift``.
      - sign-off timing in every mode
-     - open
+     - constraints written, the early check passes; sign-off timing not run
    * - R7
      - A partial tile kept the block busy, so every configuration write
        returned ERROR until ``rst_n``.
@@ -80,7 +80,7 @@ First review
      - Clearing ENABLE discards a partial tile, ``tuser`` in mid-tile starts
        a new one, and idle does not count a partial tile.
      - bench run ``disable``
-     - open until the bench passes
+     - closed, the run passes
    * - R8
      - The insertion delay cap of 3.5 ns was at risk with sinks 3 mm from
        the clock pin.
@@ -95,7 +95,7 @@ First review
      - medium
      - Every SRAM R0 or MX.
      - CI floorplan check, sign-off grid and macros
-     - open
+     - floorplan check passes; sign-off grid and macros not run
    * - R10
      - Utilization was defined as sign-off's final figure, which includes
        taps, scan, tree and repair.
@@ -103,7 +103,7 @@ First review
      - 46% is the starting figure of the floorplan database; sign-off's
        figure is reported beside it.
      - CI floorplan check
-     - open
+     - closed, floorplan check
 
 The non-reset scan flip-flop sdfxtp_1 has four inputs and drive strength 1,
 so the kit update bans it and the ECO resizes every instance.
@@ -133,7 +133,7 @@ Second review
        4,096 cycles. A tile that runs out sets INEXACT and selects from
        the table.
      - bench run ``workload`` (tile 3), ``inexact``
-     - open until the bench passes
+     - closed, 3,551 cycles and INEXACT seen
    * - S2
      - After an early ``tlast`` the writer discarded to the next ``tlast``,
        so the following good tile was lost.
@@ -142,7 +142,7 @@ Second review
        ``tlast`` the next beat starts a tile. ``tuser`` always ends
        discarding.
      - bench runs ``framing`` and ``disable``
-     - open until the bench passes
+     - closed, the runs pass
    * - S3
      - ``hresetn`` asserted just before the core samples a request could
        clear address and data bits at different times and write a wrong
@@ -151,7 +151,7 @@ Second review
      - The payload registers of both handshake directions have no reset.
        Only request, acknowledge and state are reset.
      - bench run ``resets`` (sweep of the reset across a transfer)
-     - open until the bench passes
+     - closed, the run passes
    * - S4
      - Tile numbers were undefined after a dropped tile, so targets could
        be placed one tile off.
@@ -160,7 +160,7 @@ Second review
        and discarded beats, UNCERTAIN after a missing ``tlast`` or
        ``rst_n`` until the next ``tuser``.
      - bench run ``framing``
-     - open until the bench passes
+     - closed, the run passes
    * - S5
      - A capture that pulses both clocks races between the small ``hclk``
        tree and the die-wide ``clk`` tree at the bridge, where the

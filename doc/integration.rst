@@ -8,26 +8,11 @@ its register port facing the fabric to the south.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/cfar/handoff``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - view
-     - use
-   * - GDS
-     - layout with fill, for the top-level stream-out
-   * - LEF
-     - abstract with pins on met1 to met4 and obstructions
-   * - Liberty
-     - timing view of each corner, written in a session of its own
-   * - netlist
-     - the final Verilog netlist, with scan
-   * - SPEF
-     - parasitics of each corner
-   * - SDC
-     - the constraints of each mode
+The hand-off views are GDS with fill, a LEF abstract with pins on met1 to
+met4, Liberty for each corner (each written in a session of its own), the
+final netlist with scan, SPEF for each corner and the SDC of each mode. The
+flow reaches detailed placement today, so none of them is built yet, and
+the Makefile has no target for them.
 
 Clocks and resets
 -----------------

@@ -504,3 +504,58 @@ core flip-flops directly. A capture cycle pulses only ``clk`` or only
 ``hclk``, never both, because a capture with both would race between the
 small ``hclk`` tree and the die-wide ``clk`` tree at the bridge, and the
 crossings carry no hold check.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 4:3 whose core gives 46%
+starting utilization: the standard-cell area of the synthesized netlist plus
+the nine SRAMs, over the core area. ``flow/floorplan.tcl`` derives it from
+the synthesized netlist, so it follows the RTL until the RTL is frozen. At
+commit ed341a5 (run r06) the die is 2544.72 x 1909.44 um and the core
+2524.48 x 1887.68 um, inset by about 10 um.
+
+The tile store is two rows of four macros, H0 in the north row (MX) and H1
+in the south row (R0), bank ``b`` in column ``b``, so that each macro's
+read port 1 edge faces the central band and its port 0 edge faces an outer
+channel of about 73 um. Macros in a row stand 60 um apart, with a wider
+corridor in the middle of each row that brings the clock, the register bus
+and the scan ports from the south edge into the central band. The report
+SRAM stands at the east end of the central band (R0). Every top edge is
+0.8 um above a multiple of 6.9 um. Each macro has a 10 um halo, and soft
+blockages keep logic out of the gaps between macros. The datapath runs west
+to east in the central band, from the tile writer to the report buffer.
+
+Pins are placed by edge: the map stream on the west edge and the detection
+stream on the east edge, both centred on the central band, and the
+register bus, ``irq``, clocks, resets and scan ports on the south edge,
+with ``clk`` and ``rst_n`` near the centre below the corridor.
+
+Clock and power
+---------------
+
+``clk`` enters at the south centre, and its farthest sinks (the port 0
+clock pins of the corner macros) are about 3 mm of path away. A designed
+trunk of clkbuf_16 stages up the corridor and an H-tree into the row gaps
+and both outer channels leave the tree builder the last 300 um or so, to
+hold insertion delay to 3.5 ns. The SRAM clock pins are leaves of the same
+tree as the registers that read and write them. The tree is not built yet.
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
+The met5 straps cross each macro's met4 supply bars (``vccd1``, ``vssd1``),
+which is why every macro is R0 or MX. Signals are routed on met1 to met4.
+The chip's grid feeds the block at the ends of its straps on the boundary,
+and static IR drop is held to 3% of the supply with 10 mW in each SRAM.
+
+Kit-update ECO
+--------------
+
+After sign-off, a kit update bans every delay-gate cell (the dlygate and
+dlymetal families) and every four-input cell of drive strength 1, and
+raises met1 to met3 capacitance by 12% in both layer RC and extraction. A
+script builds the updated views from the installed kit at build time. The
+ECO keeps the outline, pins and macro placement, replaces the banned
+instances (every non-reset scan flip-flop sdfxtp_1 among them), repairs
+timing at the new capacitance, and routes incrementally. Its sign-off
+configuration ``signoff/cfar_eco.toml`` has the same limits. The ECO is not
+started.

@@ -1,4 +1,5 @@
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -16,13 +17,14 @@ with open(boxes) as lines:
         x0, y0, x1, y1 = (int(value) for value in corners)
         top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
 
-layout.write(picture + ".gds")
+scratch = tempfile.NamedTemporaryFile(suffix=".gds", delete=False).name
+layout.write(scratch)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(picture + ".gds", False)
+view.load_layout(scratch, False)
 view.max_hier()
 
 colours = {1: 0x000000, 2: 0xf0c040, 3: 0x3060c0, 4: 0xa03030}

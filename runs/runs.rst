@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run of the flow that decided something. Timing is at ss_100C_1v60 in
+``func`` mode with ideal clocks and placement parasitics, from
+``scripts/placed_timing.tcl``. Area is the standard-cell area without taps.
+Global routing and detailed routing have not been reached, so overflow and
+DRC counts are not available yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 22 10 10 10 9 7 15
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - area, um2
+   * - r01
+     - not kept
+     - detailed placement, RTL not complete
+     - +1.09
+     - 0
+     - -0.24
+     - n/a
+     - n/a
+     - 566,092
+   * - r02
+     - 9fb7f17
+     - synthesis, LANES 8 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 532,233 and 474,774
+   * - r03
+     - 7bbb06b
+     - global placement, delay mapping
+     - +1.629
+     - 0
+     - -0.222
+     - n/a
+     - n/a
+     - 474,774
+   * - r04
+     - 7bbb06b
+     - global placement, area mapping
+     - -0.178
+     - -0.205
+     - -0.400
+     - n/a
+     - n/a
+     - 444,073
+   * - r05
+     - 4d0bdb0
+     - detailed placement, area mapping
+     - -0.943
+     - -3.335
+     - -0.251
+     - n/a
+     - n/a
+     - 555,590
+   * - r06
+     - ed341a5
+     - detailed placement, delay mapping
+     - +1.501
+     - 0
+     - -0.279
+     - n/a
+     - n/a
+     - 579,726
+
+Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
+``r05_area_mapping_placed.rst``, ``r06_placed.rst``. r01 ran on RTL whose
+processing core was still being written, and its database was not kept;
+its figures come from that run's log at the time. Synthesis areas of r02,
+r03 and r04 are those of the synthesized netlist, the others of the placed
+one.
