@@ -46,7 +46,13 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
-export PLACE_DENSITY = 0.50
+# At 0.50 the cells formed one block in the middle of the core whose 40 um bins reached 64 to 73%
+# after the tree and repair, and detailed routing stalled near 40,000 shorts on met1 to met3
+# (runs r08, r09). A lower density and one free site beside each cell spread the logic into the
+# empty channels and leave room for pin access.
+export PLACE_DENSITY = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
