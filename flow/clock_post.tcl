@@ -1,5 +1,10 @@
 source flow/prepare_legalize.tcl
 set block [ord::get_db_block]
+
+# trunk buffers, held beside the pin during the tree builder, legalized again from here on
+foreach inst $::clock_trunk_buffers {
+    $inst setPlacementStatus PLACED
+}
 set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
@@ -8,7 +13,7 @@ proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDb
 set leaf_buffers {}
 foreach net [$block getNets] {
     # nets that the tree builder adds are not marked as clock nets, so they are found by name
-    if {![string match *clk_branch_west* [$net getName]] && ![string match *clk_branch_east* [$net getName]]} continue
+    if {![string match *clk_trunk_west* [$net getName]] && ![string match *clk_trunk_east* [$net getName]]} continue
     set driver ""
     set registers 0
     set others 0

@@ -85,25 +85,26 @@ set centre_y [expr {($band_bottom + $band_top) / 2.0}]
 puts [format "clock_trunk: pin %.1f %.1f, centre %.1f %.1f, %d sinks, %d SRAM pins" \
     $pin_x $pin_y $centre_x $centre_y [llength $sinks] [llength $::clock_sram_pins]]
 
-# trunk and branches
+# pin buffer
+# The port's driver sees one input beside the pin, and the trunks start from a sharp edge.
+set clock_net [trunk_buffer clk_pin $clock_net $pin_x [expr {$pin_y + 4.0}]]
+
+# trunks
 # A clkbuf_16 stage costs 0.3 to 0.7 ns at the slow corner, more with the slow edge of a heavily
-# loaded net than with a millimetre of wide met3 or met4, so the depth is kept low and even, and
-# every trunk buffer at the pin drives one long run. Four trunks, one for each quadrant of the
-# band, end in a branch buffer that roots the tree of the free-running registers there (the tree
-# builder moves it to their centre). The gate of each large register bank has a trunk of its own,
-# so that the gate takes the place of the branch. The small gates share a branch with a short tree.
+# loaded net than with a millimetre of met3 or met4, so the depth is kept low and even, and every
+# trunk buffer beside the pin drives one long run. Each quadrant of the band and the small gates
+# get a trunk whose net roots the tree builder's levels there. The gate of each large register
+# bank has a trunk of its own.
 set trunk_count 0
 proc next_trunk {name} {
     upvar clock_net clock_net pin_x pin_x pin_y pin_y trunk_count trunk_count
-    set x [expr {$pin_x + 6.0 * ($trunk_count - 2)}]
+    set x [expr {$pin_x + 6.0 * ($trunk_count - 3)}]
     incr trunk_count
     return [trunk_buffer clk_trunk_$name $clock_net $x [expr {$pin_y + 10.0}]]
 }
-foreach side {west_south west_north east_south east_north} offset {-40.0 -20.0 20.0 40.0} {
-    set trunk_net($side) [next_trunk $side]
-    set branch_net($side) [trunk_buffer clk_branch_$side $trunk_net($side) [expr {$centre_x + $offset}] $centre_y]
+foreach branch {west_south west_north east_south east_north small_gates} {
+    set branch_net($branch) [next_trunk $branch]
 }
-set branch_net(small_gates) [trunk_buffer clk_branch_small_gates $trunk_net(west_north) $centre_x $centre_y]
 
 # sinks to their branch
 set large_gate_sinks 64
@@ -137,8 +138,9 @@ foreach branch [lsort [array names moved]] {
     puts "clock_trunk: $branch, $moved($branch) sinks"
 }
 
-# The trunk is routed at twice the width and spacing, to keep its delay and coupling low.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunk is routed at twice the spacing, against coupling. Its width stays, since the buffer's
+# drive and not the wire's resistance sets the delay, and a wider wire only adds capacitance.
+create_ndr -name clock_trunk -spacing {*2}
 foreach inst $::clock_trunk_buffers {
     if {[string match clk_trunk_* [$inst getName]]} {
         assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
@@ -146,11 +148,18 @@ foreach inst $::clock_trunk_buffers {
 }
 global_connect
 
-# tree builder below the branches, the large gates and hclk
+# The tree builder moves the driver of each root net to the middle of its sinks, so the trunk
+# buffers are held beside the pin.
+detailed_placement
+foreach inst $::clock_trunk_buffers {
+    $inst setPlacementStatus FIRM
+}
+
+# tree builder below the trunks, the large gates and hclk
 set tree_nets [list $branch_net(west_south) $branch_net(west_north) $branch_net(east_south) $branch_net(east_north) $branch_net(small_gates) {*}$large_gated_nets]
 lappend tree_nets [[$block findBTerm hclk] getNet]
 set tree_names {}
 foreach tree_net $tree_nets { lappend tree_names [$tree_net getName] }
 puts "clock_trunk: [llength $tree_names] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 120 \
     -repair_clock_nets -apply_ndr none -clk_nets [join $tree_names " "]]
