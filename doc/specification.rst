@@ -546,6 +546,12 @@ grid. Each macro has a 10 um halo, and soft
 blockages keep logic out of the gaps between macros. The datapath runs west
 to east in the central band, from the tile writer to the report buffer.
 
+Global placement works to a target density of 0.40, with one free site on
+each side of every cell in placement and legalization. The standard cells
+take about a fifth of the free core, so they could pack far tighter, but
+at a target of 0.50 the band's 40 um bins reached 73% after the tree and
+repair, and detailed routing could not clear the shorts between them.
+
 Pins are placed by edge: the map stream on the west edge and the detection
 stream on the east edge, both centred on the central band, and the
 register bus, ``irq``, clocks, resets and scan ports on the south edge,
@@ -556,10 +562,10 @@ Clock and power
 
 ``clk`` enters at the south centre. A clkbuf_16 stage costs 0.3 to 0.7 ns
 at the slow corner, more from the slow edge of a heavily loaded net than
-from a millimetre of wide met3 or met4, so insertion delay follows the
-number of stages and the trunk is one stage long. Several trunk buffers
-stand at the pin, each driving one run up the corridor, on a rule of twice
-the width and spacing:
+from a millimetre of met3 or met4, so insertion delay follows the number of
+stages and the trunk is one stage long. The port drives one buffer beside
+the pin (``clk_pin``), which drives eight trunk buffers beside it. Each trunk
+runs up the corridor on a rule of twice the spacing:
 
 .. list-table::
    :header-rows: 1
@@ -568,24 +574,25 @@ the width and spacing:
      - drives
    * - ``clk_trunk_west_south``, ``_west_north``, ``_east_south``,
        ``_east_north``
-     - a branch buffer that roots the tree of the free-running registers of
-       that quadrant of the band; the west-north one also drives the branch
-       of the 81 template clock gates
+     - the tree of the free-running registers of that quadrant of the band;
+       the trunk's net is the root of the tree builder's levels there
+   * - ``clk_trunk_small_gates``
+     - the 81 clock gates of the template
    * - ``clk_trunk_gate_0`` to ``_2``
      - the clock gates of the sorter, the CLEAN lanes and the candidate
-       table, each with more than 64 registers, so that the gate takes the
-       place of a branch buffer
+       table, each with more than 64 registers
 
-The tree builder makes the levels below the branches and the large gates,
-in clusters of up to 20 registers within 80 um. The SRAM clock pins are
+The tree builder makes the levels below the trunks and the large gates, in
+clusters of up to 30 registers within 120 um. It would move the driver of
+each root net to the middle of its sinks, so the trunk buffers are held
+beside the pin while it runs. The SRAM clock pins are
 taken off the net before the tree is built. Each then gets two buffers of
 its own, fed from the net two levels above the nearest register leaf: one
 halfway, for the level above the leaf, and one beside the pin, for the
 leaf. The macro is then a leaf of the same tree as the registers that read
-and write it, at their depth, and its long wire loads no net of the
-register tree. ``hclk`` has its own small tree by the bridge. Insertion
-delay is held to 3.5 ns on each clock at every corner and
-measured by ``scripts/insertion_delay.tcl``.
+and write it, and its long wire loads no net of the register tree. ``hclk``
+has its own small tree by the bridge. Insertion delay is held to 3.5 ns on
+each clock at every corner and measured by ``scripts/insertion_delay.tcl``.
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
 The met5 straps cross each macro's met4 supply bars (``vccd1``, ``vssd1``),

@@ -2,10 +2,14 @@ include = ["signoff/cfar.limits.toml", "signoff/cfar.power.toml"]
 design = "design.json"
 patience = 4
 
+# an earlier stage can be judged with -D results=FOLDER and --only
+[vars]
+results = "build/cfar/results"
+
 [files]
-synth = "build/cfar/results/1_2_yosys.v"
-odb = "build/cfar/results/6_final.odb"
-gds = "build/cfar/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
