@@ -32,6 +32,12 @@ sdc = ["constraints/cfar_shift.sdc"]
 name = "capture"
 sdc = ["constraints/cfar_capture.sdc"]
 
+# AHB-Lite inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] is decoded, and the widest register field ends at bit 26"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
