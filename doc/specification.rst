@@ -583,14 +583,19 @@ runs up the corridor on a rule of twice the spacing:
        table, each with more than 64 registers
 
 The tree builder makes the levels below the trunks and the large gates, in
-clusters of up to 30 registers within 120 um. It would move the driver of
+clusters of up to 20 registers within 80 um. It would move the driver of
 each root net to the middle of its sinks, so the trunk buffers are held
 beside the pin while it runs. The SRAM clock pins are
 taken off the net before the tree is built. Each then gets two buffers of
 its own, fed from the net two levels above the nearest register leaf: one
 halfway, for the level above the leaf, and one beside the pin, for the
 leaf. The macro is then a leaf of the same tree as the registers that read
-and write it, and its long wire loads no net of the register tree. ``hclk``
+and write it, and its long wire loads no net of the register tree. After
+global routing, every register or gate clock pin whose edge is slower than
+0.18 ns at the slow corner gets a clkbuf_16 beside it, one for each group
+of such pins within 100 um on a net. This keeps the clock pins within
+sign-off's 150 ps at the typical corner, and it covers the long trunks to
+the large gates and the outputs of the template gates. ``hclk``
 has its own small tree by the bridge. Insertion delay is held to 3.5 ns on
 each clock at every corner and measured by ``scripts/insertion_delay.tcl``.
 

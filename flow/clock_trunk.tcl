@@ -161,5 +161,5 @@ lappend tree_nets [[$block findBTerm hclk] getNet]
 set tree_names {}
 foreach tree_net $tree_nets { lappend tree_names [$tree_net getName] }
 puts "clock_trunk: [llength $tree_names] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 120 \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
     -repair_clock_nets -apply_ndr none -clk_nets [join $tree_names " "]]

@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
+# Repair after global routing keeps half the slew and capacitance limits in hand. Extraction and
+# the diodes that detailed routing adds gave up to 1.55 ns of slew against the SDC's 1.0 ns and
+# 125 fF on SRAM outputs against 27.6 fF, after a repair with no margin (run r10).
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 50
+
 # The stock script's incremental reroutes, after repair and power recovery, pass no
 # -allow_congestion and would stop on the SRAM edge-pin cells that the first route allowed.
 if {[info commands ::global_route_stock] eq ""} {

@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
         continue
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match *__decap_* [$master getName]] || [string match *__fill_* [$master getName]]} {
+        continue
     } elseif {[$inst isPlaced]} {
         set kind cell
     } else {
