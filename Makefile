@@ -104,6 +104,7 @@ SIGNOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 OWN_CHECKS = scan-shift reset-x $(addprefix insertion-delay-,$(SIGNOFF_CORNERS)) hold-buffers check-floorplan-final
 OPENROAD = openroad -no_init -no_splash -exit -threads 1
 SPEF_DIR = build/signoff/cfar/parasitics
+SIGNOFF_DATABASE = build/signoff/cfar/layout/final.odb
 
 # Insertion delay takes the last sign-off run's SPEF when it is newer than the database and
 # estimates otherwise. make signoff requires the extracted one.
@@ -132,10 +133,11 @@ own-checks:
 signoff-command:
 	signoff run signoff/cfar.toml -j $(NUM_CORES) --record
 
+# The SPEF goes with sign-off's own copy of the database, whose names it uses.
 insertion-delay-%:
-	spef=$(SPEF_DIR)/$*.spef; \
-	if [ $(PARASITICS) = extracted ] || [ $$spef -nt $(DATABASE) ]; then export SPEF=$$spef; fi; \
-	DATABASE=$(DATABASE) CORNER=$* $(OPENROAD) scripts/insertion_delay.tcl
+	spef=$(SPEF_DIR)/$*.spef; database=$(DATABASE); \
+	if [ $(PARASITICS) = extracted ] || [ $$spef -nt $(DATABASE) ]; then export SPEF=$$spef; database=$(SIGNOFF_DATABASE); fi; \
+	DATABASE=$$database CORNER=$* $(OPENROAD) scripts/insertion_delay.tcl
 
 hold-buffers:
 	DATABASE=$(DATABASE) $(OPENROAD) scripts/hold_buffers.tcl

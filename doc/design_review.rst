@@ -57,7 +57,8 @@ First review
        timed within one stage, lanes placed by bank, first write at the
        fourth edge.
      - assertion in ``clean_engine`` (at most 7 cycles), placed timing
-     - assertion holds in every run; placed timing of the loop not read yet
+     - assertion holds in every run; ``func`` setup met at +0.342 ns on the
+       routed layout of r11
    * - R5
      - An AHB-Lite access in the first ``hclk`` cycle after ``hresetn`` was
        lost while a reset synchronizer still held the bridge.
@@ -72,8 +73,10 @@ First review
      - set_max_delay on ``rst_n`` in ``func`` only, timed as an input in
        ``capture``, held by case analysis in ``shift``.
      - sign-off timing in every mode
-     - the early check passes; the r06 capture miss is removed by the
-       RTL fix of 19885db; sign-off timing not run on a routed layout
+     - open: setup passes in every mode on the routed layout of r11, but
+       the removal of ``rst_n`` at the reset synchronizer in ``capture``
+       misses by 0.464 ns at ss; repaired after global routing from commit
+       1ca76f2 (run r13)
    * - R7
      - A partial tile kept the block busy, so every configuration write
        returned ERROR until ``rst_n``.
@@ -90,7 +93,9 @@ First review
        buffers and large clock gates, since depth and not wire sets the
        delay (records r07 and r08).
      - own insertion-delay script on the final layout
-     - open, 3.81 ns at the slow corner after the tree (r08)
+     - open, 4.170 ns at the slow corner on the routed layout of r11
+       (extracted); the tree of commit 1ca76f2 gave 3.776 ns after the tree
+       in r13
    * - R9
      - A report SRAM turned to face east leaves its supply bars parallel to
        the met5 straps and unconnected.

@@ -102,9 +102,51 @@ Area is the standard-cell area without taps.
      - 0
      - 46,280 router markers after the first pass
      - not read
+   * - r10
+     - ace5fb3
+     - GDS (placement density 0.40 with padding); sign-off timing and
+       routing checks only
+     - +0.095 (sign-off, ``func``, ss)
+     - 0
+     - -0.125 (``capture`` removal of ``rst_n``), +0.15 in the flow after
+       614 and 42 hold buffers
+     - 0
+     - 0 router markers, 0 antenna
+     - 636,400 (after global routing)
+   * - r11
+     - ace5fb3
+     - ``make signoff`` from a clean checkout, recorded: SIGNOFF FAIL
+       (structure, slack, clocks, electrical)
+     - +0.342 (sign-off, ``func``, ss)
+     - 0
+     - -0.464 (``capture`` removal of ``rst_n``); +0.129 in ``func`` at ff
+     - 0
+     - 0 KLayout markers, LVS clean
+     - 633,867
+   * - r12
+     - b56539f
+     - detailed route, clean, on the r10 placement (reworked trunks); not
+       finished, superseded by r13
+     - +0.009 after repair at global routing
+     - 0
+     - +0.15 after 468 and 59 hold buffers
+     - 0
+     - 0 router markers
+     - not read
+   * - r13
+     - 1ca76f2
+     - global routing and repair with margins, on the r10 placement; see
+       the README for how far it ran
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
-``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``. r01 ran on RTL whose
+``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
+``r10_routing.rst``, ``r11_signoff.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed

@@ -10,7 +10,7 @@ re-tested), and sends the target list on a 64-bit AXI4-Stream. An AHB-Lite
 slave on its own clock sets it up. It is built flat on sky130hd at 82 MHz
 with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![block after the clock tree and global routing, run r09: SRAMs in red, standard cells in blue, soft blockages hatched](runs/layout_r09.png)
+![final layout of run r11: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched](runs/layout_r11.png)
 
 The specification is `doc/specification.rst` with `doc/interface.rst`; the
 review findings are in `doc/design_review.rst` and the integration notes in
@@ -18,46 +18,50 @@ review findings are in `doc/design_review.rst` and the integration notes in
 
 ## State
 
-The design is **not signed off**, and no layout has been routed to the end
-yet. The RTL is frozen at commit 19885db and the outline with it. Runs r08
-and r09 took the frozen RTL through placement, the clock tree and global
-routing with no overflow. Detailed routing of r08 stalled on met1 shorts
-(record r08); r09, with the flow of commit 80e2751, ended its first pass of
-detailed routing with 46,280 violations against r08's 64,100 and was
-stopped in its second pass (record r09). Fill, GDS, the sign-off command and the
-kit-update ECO are open.
+The design is **not signed off**. The RTL is frozen at commit 19885db and
+the outline with it. Run r11 was `make signoff` from a clean checkout of
+commit ace5fb3: the flow reached GDS with no router marker and no antenna
+violation, and `signoff run --record` gave SIGNOFF FAIL with 25 checks
+passed (DRC, LVS, IR drop, power, setup in every mode among them) and four
+failed: structure, electrical, slack and clocks (record r11,
+`runs/signoff.csv`). The structure miss is closed in the configuration
+since commit 6f22bf2. The flow of commit 1ca76f2 repairs the other three
+after global routing; run r13 carries it and had not been signed off when
+these figures were written. The kit-update ECO is open.
 
-Figures come from run r09 (flow of commit 80e2751, placement of r08 at
-commit eb995e2) unless the row names r08. Timing before detailed routing
-rests on estimated parasitics, and every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Figures come from run r11 (commit ace5fb3, sign-off's extracted
+parasitics) unless the row names another run. Every figure that rests on
+the SRAMs' typical-only views is an estimate.
 
 | target (customer requirement) | measured | source | state |
 |---|---|---|---|
-| core clock 82 MHz, `func`, slow corner | no setup miss after the tree; 6 endpoints repaired after global routing, worst +0.078 ns | r09, estimated parasitics | met before routing, not signed off |
-| fabric clock 50 MHz | no setup miss | r09, estimated parasitics | met before routing, not signed off |
-| scan shift and capture at 25 MHz | the capture miss of r06 is removed by the RTL fix of 19885db; the test modes have not been timed on a routed layout | | open until sign-off timing |
-| hold at the fast corner, 0.15 ns margin | +0.15 ns after 619 hold buffers at the tree and 52 after global routing | r09 | met before routing, not signed off |
-| uncertainty, port budgets, drivers and loads | in the SDC of every mode | `signoff run --early`, CI | the early check passes |
-| insertion delay at most 3.5 ns on each clock | `clk` 3.521 ns at ss with the SDC's 5% late derate (2.04 ns tt, 1.41 ns ff); `hclk` 0.96 ns | `scripts/insertion_delay.tcl`, r09 after the tree, placement parasitics | **missed by 21 ps at the slow corner** |
-| hold buffers under 8% of cell area | 1.03% after the tree (619 cells) | `scripts/hold_buffers.tcl`, r09 | met before routing |
-| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r08 | met and fixed |
-| map west, detections east, AHB-Lite and scan south | every pin on its edge | floorplan check, r08 | met |
-| signals on met1 to met4, grid on met4 and met5 | flow settings; global routing on met1 to met4, 0 overflow, 26.0% usage | r09 | set; routed layout not checked yet |
-| static IR drop at most 3% per rail, 10 mW a SRAM | feed points at the met5 strap ends on the west and east edges (`signoff/cfar.power.toml`) | | open, not run |
-| about 37,000 placed cells and nine SRAMs | 68,112 synthesized | r08 | **over the plan**, see the specification (Size and lane count) |
-| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most (FIGURE tile_cycles) | workload run of the testbench | met in RTL simulation |
-| testbench, coverage, mutants | twelve runs pass; lines 99.6%, branches 98.8%; mutants 30 of 30, and 18 of 20 in control logic | `make ci` at eb995e2 | pass |
-| scan chains | 8,627 of 8,627 flip-flops in eight chains, shift simulation passes | `make scan-shift`, r06 placement | met before routing |
-| clock-domain crossings | every crossing listed and of its scheme's structure | `signoff run --only crossings` on the r07 tree | pass before routing |
+| core clock 82 MHz, `func`, slow corner | setup slack +0.342 ns | `signoff run`, r11 | met |
+| fabric clock 50 MHz | met in the same run (worst `func` path +0.342 ns over both clocks) | `signoff run`, r11 | met |
+| scan shift and capture at 25 MHz | setup +7.30 ns in both; removal of `rst_n` at the reset synchronizer in `capture` -0.464 ns at ss, -0.166 ns at ff | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2, not yet signed off |
+| hold at the fast corner | +0.129 ns in `func` and `shift` | `signoff run`, r11 | met |
+| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | `signoff run`, r11 | met |
+| slew, capacitance, clock-pin slew | 1,495 pins over 1.0 ns (worst 1.504 ns), 8 SRAM outputs over 27.56 fF, 1,313 clock pins over 150 ps at tt, port skew 0.657 ns at one register against 0.5 | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2, not yet signed off |
+| insertion delay at most 3.5 ns on each clock | `clk` 4.170 ns at ss (2.335 tt, 1.535 ff); `hclk` 0.894 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF, r11 | **missed at the slow corner** |
+| hold buffers under 8% of cell area | 1.0% | `scripts/hold_buffers.tcl`, r11 | met |
+| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r11 | met and fixed |
+| map west, detections east, AHB-Lite and scan south | every pin on its edge | floorplan check, r11 | met |
+| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | `signoff run`, r11 | met |
+| static IR drop at most 3% per rail, 10 mW a SRAM | 0.39% on VDD (7.07 mV), 0.39% on VSS, fed at the met5 strap ends on the west and east edges | `signoff run`, r11 | met (estimate: SRAM power from `power.macro_mw`) |
+| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | `signoff run`, r11 | met |
+| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 84,153 placed with buffers, diodes and taps | `signoff run`, r11 | **over the plan**, see the specification (Size and lane count) |
+| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | bench run `workload`, r11 | met |
+| power | 163 mW on the workload at tt, 118 mW of it in the SRAMs | `signoff run`, r11 | estimate |
+| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; mutants 30 of 30, and 18 of 20 in control logic | `signoff run`, r11 | pass |
+| scan chains | 8,627 of 8,627 flip-flops in eight chains, shift simulation passes on the final layout | `make scan-shift`, r11 | met |
+| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | `signoff run`, r11 | pass |
 | kit-update ECO | not started | | open |
-| sign-off (`make signoff`, whole, recorded) | not run | | open |
+| sign-off (`make signoff`, whole, recorded) | SIGNOFF FAIL: structure, electrical, slack, clocks | r11 | open |
 
 Open items, in the order they will be taken:
 
-- detailed routing to no violation, fill and GDS, then `make signoff` from a
-  clean checkout with `--record`, each miss in `signoff/pending`;
-- insertion delay on `clk` at the slow corner (3.521 ns, r09);
+- sign-off of the flow of commit 1ca76f2 (run r13), then `make signoff`
+  from a clean checkout of it with `--record`;
+- insertion delay on `clk` at the slow corner (4.170 ns, r11);
 - the kit-update ECO.
 
 Known weaknesses:
@@ -71,8 +75,12 @@ Known weaknesses:
   `capture` stuck at 1 for `wdata` in `cfar_regs` (visible only with a
   reset shorter than the specified minimum); the sorter's clock enable
   stuck at 1 (a power-saving enable whose extra loads nothing reads).
-- The placement packs the logic into the central band, so the tile store's
-  write registers are far from the port-0 pins of the outer channels.
+- The clock-pin repeaters of commit 1ca76f2 are added after global
+  routing, below the tree builder's levels, so the tree's own clusters do
+  not yet meet the clock-pin slew by themselves.
+- A repair on the routed database stopped with DRT-1010 on wires that the
+  router could not read back (record r11), so the last repairs run before
+  detailed routing and no post-route ECO stage exists yet.
 - The cell count is 1.8 times the plan.
 
 ## Layout of the repository
