@@ -64,6 +64,44 @@ reset, the hold-buffer share and the floorplan on the final layout.
    * - wire
      - 4.49 m, 575,417 vias
 
+Worst paths of each clock, from sign-off's reports (``timing/MODE/CORNER``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - clock
+     - from, to
+     - slack, ns
+   * - ``func`` ss setup
+     - clk
+     - ``u_cfar_regs/addr[3]`` to ``u_cfar_regs/ack_rdata[9]`` (register read select)
+     - +0.342
+   * - ``func`` ss setup
+     - hclk
+     - ``hready`` to ``u_ahb_bridge/legal``
+     - +6.860
+   * - ``func`` ff hold
+     - clk
+     - ``u_window_former/win_cells[173]`` to ``u_window_former/kept[40]``
+     - +0.129
+   * - ``func`` ff hold
+     - hclk
+     - ``hwdata[15]`` to ``u_ahb_bridge/req_wdata[15]``
+     - +0.145
+   * - ``shift`` ss setup
+     - clk
+     - ``m_axis_det_tready`` to ``u_report_buffer/m_tdata[1]``
+     - +14.587
+   * - ``capture`` ss setup
+     - clk
+     - ``rst_n`` to the candidate table's clock gate
+     - +11.804
+
+At ss in ``func``, 119 of the 120 ``clk`` port registers are clocked within
+0.5 ns of their mean arrival (3.395 ns), and the 87 ``hclk`` port registers
+within 0.012 ns of theirs. The exception is named below.
+
 The misses:
 
 - **structure**: six AHB-Lite inputs are read by no register (``htrans[0]``,
@@ -83,7 +121,9 @@ The misses:
   the 81 small clock gates, which drive their 16 registers with no
   buffer. The others are the three large gates at the end of their trunks
   and a few leaves. The port skew at ss is 0.657 ns at one tile-store read
-  register against 0.5 ns.
+  register (``g_half[1].g_bank[2]``, ``p0_rdata[0]``, clocked at 2.738 ns)
+  against 0.5 ns. Its leaf is one of those that also feed the SRAM clock
+  buffers, near the macro, and nothing in commit 1ca76f2 addresses it.
 
 ``make signoff`` also reported the insertion-delay script as failed at every
 corner, because the script read sign-off's SPEF against the flow's
