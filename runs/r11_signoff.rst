@@ -122,8 +122,9 @@ The misses:
   buffer. The others are the three large gates at the end of their trunks
   and a few leaves. The port skew at ss is 0.657 ns at one tile-store read
   register (``g_half[1].g_bank[2]``, ``p0_rdata[0]``, clocked at 2.738 ns)
-  against 0.5 ns. Its clock path was not read in this session, and nothing
-  in commit 1ca76f2 addresses it.
+  against 0.5 ns. The tree builder hung it on a net of its third level in the
+  east-south tree, one level above the leaves (``clkbuf_3_1__f``), so it is
+  clocked a stage early. Nothing in commit 1ca76f2 addresses it.
 
 ``make signoff`` also reported the insertion-delay script as failed at every
 corner, because the script read sign-off's SPEF against the flow's
