@@ -595,7 +595,9 @@ global routing, every register or gate clock pin whose edge is slower than
 0.18 ns at the slow corner gets a clkbuf_16 beside it, one for each group
 of such pins within 100 um on a net. This keeps the clock pins within
 sign-off's 150 ps at the typical corner, and it covers the long trunks to
-the large gates and the outputs of the template gates. ``hclk``
+the large gates and the outputs of the template gates. A register that the
+tree builder hangs on an inner level, beside the next level's buffers, gets
+such a buffer too, so that it is clocked at the depth of the leaves. ``hclk``
 has its own small tree by the bridge. Insertion delay is held to 3.5 ns on
 each clock at every corner and measured by ``scripts/insertion_delay.tcl``.
 

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 global_route -start_incremental
 
-# clock pins with a slow edge
+# clock pins with a slow edge or an early clock
 # Sign-off holds every register and clock-gate clock pin to 150 ps of slew at the typical corner.
 # The long trunks to the large gates, the template gates' own outputs and a few leaves of the tree
 # builder missed that after extraction (run r10, 1,313 pins). Pins over 0.18 ns at the slow corner
@@ -39,6 +39,26 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {$slew eq "" || $slew <= 0.18} continue
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
 }
+
+# A register that the tree builder hangs on a net of an inner level, beside the next level's
+# buffers, is clocked a stage early (run r11: a tile-store port register 0.657 ns before the
+# mean). It gets a repeater of its own too, which stands for the leaf.
+foreach pin [get_pins -hierarchical */CLK] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isSequential]} continue
+    set net [$db_pin getNet]
+    set inner 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+            set inner 1
+            break
+        }
+    }
+    if {!$inner} continue
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $slow_pins $net_name] && $pin in [dict get $slow_pins $net_name]} continue
+    dict lappend slow_pins $net_name $pin
+}
 set dbu [$block getDbUnitsPerMicron]
 set repeaters 0
 dict for {net_name pins} $slow_pins {
@@ -51,7 +71,7 @@ dict for {net_name pins} $slow_pins {
         incr repeaters
     }
 }
-puts "global_route_post: [dict size $slow_pins] clock nets with slow pins, $repeaters repeaters"
+puts "global_route_post: [dict size $slow_pins] clock nets with slow or early pins, $repeaters repeaters"
 
 # reset removal
 # In capture mode rst_n reaches the reset synchronizer as an input of clk at the mean clock
