@@ -134,7 +134,7 @@ Area is the standard-cell area without taps.
      - 0 router markers
      - not read
    * - r13
-     - 1ca76f2
+     - b7133e2
      - global routing and repair with margins, on the r10 placement; see
        the README for how far it ran
      - not read

@@ -25,9 +25,9 @@ violation, and `signoff run --record` gave SIGNOFF FAIL with 25 checks
 passed (DRC, LVS, IR drop, power, setup in every mode among them) and four
 failed: structure, electrical, slack and clocks (record r11,
 `runs/signoff.csv`). The structure miss is closed in the configuration
-since commit 6f22bf2. The flow of commit 1ca76f2 repairs the other three
-after global routing; run r13 carries it and had not been signed off when
-these figures were written. The kit-update ECO is open.
+since commit 6f22bf2. The flow of commits 1ca76f2 and b7133e2 repairs the
+other three after global routing; run r13 carries it and had not been
+signed off when these figures were written. The kit-update ECO is open.
 
 Figures come from run r11 (commit ace5fb3, sign-off's extracted
 parasitics) unless the row names another run. Every figure that rests on
@@ -37,10 +37,10 @@ the SRAMs' typical-only views is an estimate.
 |---|---|---|---|
 | core clock 82 MHz, `func`, slow corner | setup slack +0.342 ns | `signoff run`, r11 | met |
 | fabric clock 50 MHz | met in the same run (worst `func` path +0.342 ns over both clocks) | `signoff run`, r11 | met |
-| scan shift and capture at 25 MHz | setup +7.30 ns in both; removal of `rst_n` at the reset synchronizer in `capture` -0.464 ns at ss, -0.166 ns at ff | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2, not yet signed off |
+| scan shift and capture at 25 MHz | setup +7.30 ns in both; removal of `rst_n` at the reset synchronizer in `capture` -0.464 ns at ss, -0.166 ns at ff | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2 and b7133e2, not yet signed off |
 | hold at the fast corner | +0.129 ns in `func` and `shift` | `signoff run`, r11 | met |
 | uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | `signoff run`, r11 | met |
-| slew, capacitance, clock-pin slew | 1,495 pins over 1.0 ns (worst 1.504 ns), 8 SRAM outputs over 27.56 fF, 1,313 clock pins over 150 ps at tt, port skew 0.657 ns at one register against 0.5 | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2, not yet signed off |
+| slew, capacitance, clock-pin slew | 1,495 pins over 1.0 ns (worst 1.504 ns), 8 SRAM outputs over 27.56 fF, 1,313 clock pins over 150 ps at tt, port skew 0.657 ns at one register against 0.5 | `signoff run`, r11 | **missed**; repair in the flow from 1ca76f2 and b7133e2, not yet signed off |
 | insertion delay at most 3.5 ns on each clock | `clk` 4.170 ns at ss (2.335 tt, 1.535 ff); `hclk` 0.894 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF, r11 | **missed at the slow corner** |
 | hold buffers under 8% of cell area | 1.0% | `scripts/hold_buffers.tcl`, r11 | met |
 | 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r11 | met and fixed |
@@ -59,7 +59,7 @@ the SRAMs' typical-only views is an estimate.
 
 Open items, in the order they will be taken:
 
-- sign-off of the flow of commit 1ca76f2 (run r13), then `make signoff`
+- sign-off of the flow of commit b7133e2 (run r13), then `make signoff`
   from a clean checkout of it with `--record`;
 - insertion delay on `clk` at the slow corner (4.170 ns, r11);
 - the kit-update ECO.
@@ -75,7 +75,7 @@ Known weaknesses:
   `capture` stuck at 1 for `wdata` in `cfar_regs` (visible only with a
   reset shorter than the specified minimum); the sorter's clock enable
   stuck at 1 (a power-saving enable whose extra loads nothing reads).
-- The clock-pin repeaters of commit 1ca76f2 are added after global
+- The clock-pin repeaters of commits 1ca76f2 and b7133e2 are added after global
   routing, below the tree builder's levels, so the tree's own clusters do
   not yet meet the clock-pin slew by themselves.
 - A repair on the routed database stopped with DRT-1010 on wires that the
