@@ -64,6 +64,18 @@ reset, the hold-buffer share and the floorplan on the final layout.
    * - wire
      - 4.49 m, 575,417 vias
 
+Global routing used 51.3% of met1 (after the 70% kept back), 31.5% of
+met2, 34.0% of met3 and 7.2% of met4. The static drop, as the largest
+drop in mV in each tile of about 640 um (west on the left, north on top),
+from sign-off's ``ir/NET.voltage.csv``, peaks in the middle of the two
+SRAM rows, farthest from the feed points at the west and east edges:
+
+.. code-block:: text
+
+   VDD   5.09  6.97  7.07  5.12      VSS   5.18  6.89  6.82  5.09
+         3.72  5.14  4.95  3.74            3.64  5.07  4.87  3.68
+         4.83  6.56  6.74  4.96            5.07  6.94  6.93  5.08
+
 Worst paths of each clock, from sign-off's reports (``timing/MODE/CORNER``):
 
 .. list-table::
