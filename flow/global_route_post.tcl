@@ -81,7 +81,6 @@ unset_path_exceptions -hold -from [get_ports rst_n]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_false_path -hold -from [get_ports rst_n]
 

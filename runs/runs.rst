@@ -135,18 +135,18 @@ Area is the standard-cell area without taps.
      - not read
    * - r13
      - b7133e2
-     - global routing and repair with margins, on the r10 placement; see
-       the README for how far it ran
+     - stopped in the hook after global routing (EST-0005), after repair
+       with margins and 384 clock repeaters, on the r10 placement
+     - 0 after repair at global routing
+     - 0
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - 5 (allowed, not read)
+     - n/a
      - not read
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
-``r10_routing.rst``, ``r11_signoff.rst``. r01 ran on RTL whose
+``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed

@@ -26,8 +26,8 @@ passed (DRC, LVS, IR drop, power, setup in every mode among them) and four
 failed: structure, electrical, slack and clocks (record r11,
 `runs/signoff.csv`). The structure miss is closed in the configuration
 since commit 6f22bf2. The flow of commits 1ca76f2 and b7133e2 repairs the
-other three after global routing; run r13 carries it and had not been
-signed off when these figures were written. The kit-update ECO is open.
+other three after global routing. Run r13 carried it and stopped in that
+repair (record r13), so the repairs are not yet signed off. The kit-update ECO is open.
 
 Figures come from run r11 (commit ace5fb3, sign-off's extracted
 parasitics) unless the row names another run. Every figure that rests on
@@ -59,8 +59,8 @@ the SRAMs' typical-only views is an estimate.
 
 Open items, in the order they will be taken:
 
-- sign-off of the flow of commit b7133e2 (run r13), then `make signoff`
-  from a clean checkout of it with `--record`;
+- a routed and signed-off run of the repairs after global routing, then
+  `make signoff` from a clean checkout of it with `--record`;
 - insertion delay on `clk` at the slow corner (4.170 ns, r11);
 - the kit-update ECO.
 
@@ -81,6 +81,10 @@ Known weaknesses:
 - A repair on the routed database stopped with DRT-1010 on wires that the
   router could not read back (record r11), so the last repairs run before
   detailed routing and no post-route ECO stage exists yet.
+- With half the slew and capacitance limits kept in hand, repair after
+  global routing took about 80 minutes in run r13, which makes a full
+  run about five hours long.
+- Global routing of run r13 left 5 overflows that were not read.
 - The cell count is 1.8 times the plan.
 
 ## Layout of the repository
