@@ -26,8 +26,9 @@ passed (DRC, LVS, IR drop, power, setup in every mode among them) and four
 failed: structure, electrical, slack and clocks (record r11,
 `runs/signoff.csv`). The structure miss is closed in the configuration
 since commit 6f22bf2. The flow of commits 1ca76f2 and b7133e2 repairs the
-other three after global routing. Run r13 carried it and stopped in that
-repair (record r13), so the repairs are not yet signed off. The kit-update ECO is open.
+other three after global routing. Run r13 carried it and stopped on a fault of
+the hook, which is now fixed (record r13), so the repairs are not yet
+routed or signed off. The kit-update ECO is open.
 
 Figures come from run r11 (commit ace5fb3, sign-off's extracted
 parasitics) unless the row names another run. Every figure that rests on
