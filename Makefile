@@ -145,6 +145,25 @@ hold-buffers:
 check-floorplan-final:
 	CHECK_ODB=$(DATABASE) $(OPENROAD) scripts/check_floorplan.tcl
 
+# hand-off views of the final layout
+# Each corner gets an openroad session of its own, with only that corner's libraries loaded.
+DESIGN = cfar_top
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+
+handoff: $(KIT_COPIES)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp constraints/cfar_func.sdc constraints/cfar_shift.sdc constraints/cfar_capture.sdc constraints/cfar_common.sdc $(HANDOFF_DIR)/constraints/
+	DATABASE=$(RESULTS_DIR)/6_final.odb OUT=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff_abstract.tcl
+	for corner in $(SIGNOFF_CORNERS); do \
+		DATABASE=$(RESULTS_DIR)/6_final.odb CORNER=$$corner SRAM_LIB=$(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib OUT=$(HANDOFF_DIR) \
+			$(OPENROAD) scripts/handoff_views.tcl || exit 1; \
+	done
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 

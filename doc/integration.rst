@@ -8,11 +8,27 @@ its register port facing the fabric to the south.
 Views
 -----
 
-The hand-off views are GDS with fill, a LEF abstract with pins on met1 to
-met4, Liberty for each corner (each written in a session of its own), the
-final netlist with scan, SPEF for each corner and the SDC of each mode. The
-flow reaches detailed placement today, so none of them is built yet, and
-the Makefile has no target for them.
+``make handoff`` writes the hand-off views of the final layout into
+``build/cfar/handoff``. They are the GDS with fill, a LEF abstract, the
+netlist with scan (``cfar_top.v``), the same netlist with supply
+connections and every physical cell (``cfar_top.pg.v``), and the SDC of each
+mode with the common file under ``constraints/``. Liberty and SPEF are
+written for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+The LEF has the signal pins at the die edge on met2 (south) and met3 (west
+and east), and ``VDD`` and ``VSS`` on the met5 straps. Every layer from li1
+to met5 is blocked over the block, apart from the pins and a band of
+10.6 um along the north edge that holds no shape.
+
+Each corner's SPEF is extracted with the kit's maximum, nominal or minimum
+RC rules, paired with the slow, typical and fast corner as in sign-off. Its
+Liberty view is written in an openroad session that holds only that
+corner's libraries, because with several corners loaded the fast view
+takes the slow clock-to-output. The views are written from the ``func``
+constraints without the port drivers, so that the top's own drivers are
+not counted twice, and they carry no derate. They list ``VDD`` and ``VSS``
+as inputs without timing. The SDC files read ``/opt/signoff/sdc.tcl`` for
+the port budgets.
 
 Clocks and resets
 -----------------
@@ -61,11 +77,11 @@ pulses both could race at the register slave's handshake.
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1``. The block's grid runs on met4
-(vertical) and met5 (horizontal), and the chip's grid feeds it where the
-straps end on the block's boundary. Static IR drop is held to 3% of the
-supply inside the block, with 10 mW in each SRAM, and the chip's own drop
-adds to it.
+The supply ports are ``VDD`` and ``VSS``, which also feed the SRAMs'
+``vccd1`` and ``vssd1``. The block's grid runs on met4 (vertical) and met5
+(horizontal), and the chip's grid feeds it where the straps end on the
+block's boundary. Static IR drop is held to 3% of the supply inside the
+block, with 10 mW in each SRAM, and the chip's own drop adds to it.
 
 Estimates
 ---------

@@ -118,6 +118,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 and the sky130A PDK in
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, in `build/cfar` |
 | `make signoff` | the flow to GDS, `signoff run signoff/cfar.toml --record` whole, then every own check; fails where any fails |
 | `make own-checks` | scan shift, four-state reset, insertion delay at three corners, hold-buffer share and floorplan check on the final layout |
+| `make handoff` | the hand-off views of the final layout in `build/cfar/handoff`: GDS, abstract LEF, Liberty and SPEF at the three sign-off corners, the netlist with and without supplies, and the SDC of each mode |
 | `python3 model/gen_cases.py` | writes every case in `tests/cases/` |
 
 `build/` is a scratch folder and is never committed.
