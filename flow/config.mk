@@ -76,6 +76,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 
+# Repair on extracted parasitics, with the changed nets routed again, in rounds until none is left.
+export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
+
 # antennas are repaired with margin in the hook after global routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 

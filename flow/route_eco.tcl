@@ -1,0 +1,140 @@
+source flow/clock_repeaters.tcl
+source flow/prepare_legalize.tcl
+set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# Estimates left slew, capacitance and clock-pin misses that only extraction showed (run r11).
+# This stage repairs them on the routed layout and routes the changed nets again.
+
+# extracted parasitics
+# Extraction runs in a session of its own, since it rewrites the wires as single paths, and the
+# router then refused some of them as diagonal (DRT-1010 on nets that the repair had not touched).
+proc read_extracted {stage} {
+    set database $::env(RESULTS_DIR)/$stage.odb
+    if {$stage ne "5_2_route_drt"} { orfs_write_db $database }
+    set ::env(EXTRACT_DATABASE) $database
+    set ::env(EXTRACT_PREFIX) $::env(RESULTS_DIR)/$stage
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 flow/route_extract.tcl >@ stdout 2>@ stderr
+
+    # Nets that the repair builds or changes lose their extracted parasitics. They get placement
+    # estimates, since without a source the repair took them as bare pins and left 4 ns edges
+    # behind its new long-wire buffers.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(EXTRACT_PREFIX)_$corner.spef
+    }
+}
+
+proc report_repair_state {stage} {
+    puts "route_eco: $stage"
+    report_check_types -max_slew -max_capacitance
+    set slow_clock_pins 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew ne "" && $slew > 0.18} { incr slow_clock_pins }
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slow_clock_pins \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    puts "route_eco: slew, capacitance, clock-pin slew, setup and hold misses: $counts"
+    return [tcl::mathop::+ {*}$counts]
+}
+
+# cells and net terminals before the repair
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+proc net_terminals {} {
+    set terminals [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        dict set terminals [$net getName] [lsort $names]
+    }
+    return $terminals
+}
+
+proc repair_round {round} {
+    set block [ord::get_db_block]
+    set cells_before [cell_state]
+    set terminals_before [net_terminals]
+
+    # repair
+    global_route -start_incremental
+    insert_clock_repeaters clk_eco_repeater_$round
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_hold_with_reset_removal 0.1
+    repair_timing -setup -setup_margin 0.0 -verbose
+
+    # Cells that the repair left alone are locked, so that only new and resized cells move.
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[dict get $cells_before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+
+    # Diodes from the router's antenna rounds stand without the padding, so the check goes without it.
+    set_placement_padding -global -left 0 -right 0
+    check_placement -verbose
+    foreach inst $unchanged { $inst setPlacementStatus PLACED }
+    global_connect
+
+    # Every net whose terminals changed, or that reaches a new, moved or resized cell, is routed again.
+    set cells_after [cell_state]
+    set changed_nets [dict create]
+    dict for {name terminals} [net_terminals] {
+        if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals} {
+            dict set changed_nets $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
+        }
+    }
+    set rewired 0
+    foreach name [dict keys $changed_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "route_eco: round $round, [dict size $changed_nets] nets changed, $rewired wires removed"
+    global_route -end_incremental -allow_congestion
+
+    # detailed routing and antennas
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+}
+
+# Rounds go on while extraction shows a miss, three at most.
+set_dont_use $::env(DONT_USE_CELLS)
+read_extracted 5_2_route_drt
+set round 0
+while {[report_repair_state "before round [expr {$round + 1}]"] > 0 && $round < 3} {
+    incr round
+    repair_round $round
+    read_extracted 5_2_route_eco_$round
+}
