@@ -120,10 +120,12 @@ proc repair_round {round} {
 
     # detailed routing and antennas
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+    source flow/detail_route_pre.tcl
     detailed_route {*}$route_args
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < 3} {
         repair_antennas
+        source flow/detail_route_pre.tcl
         detailed_route {*}$route_args
         incr antenna_rounds
     }
