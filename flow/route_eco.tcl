@@ -36,8 +36,8 @@ proc report_repair_state {stage} {
     report_worst_slack -max
     report_worst_slack -min
     set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slow_clock_pins \
-        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-    puts "route_eco: slew, capacitance, clock-pin slew, setup and hold misses: $counts"
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [check_antennas]]
+    puts "route_eco: slew, capacitance, clock-pin slew, setup, hold and antenna misses: $counts"
     return [tcl::mathop::+ {*}$counts]
 }
 
@@ -60,6 +60,35 @@ proc net_terminals {} {
     return $terminals
 }
 
+# SRAM inputs with an antenna violation
+# Diodes beside an SRAM input did not bring its long met4 wire within the side-area ratio (run r15,
+# addr0 at 13,949 against 11,650 after five rounds of diodes), so the pin gets a buffer beside
+# it, which leaves the pin a short wire.
+proc buffer_macro_antenna_pins {round} {
+    set block [ord::get_db_block]
+    set report $::env(REPORTS_DIR)/5_route_eco_antennas_$round.log
+    check_antennas -report_file $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set buffers 0
+    foreach line $lines {
+        if {![regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master_name]} continue
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || ![$master isBlock]} continue
+        set name [string map {\\ {}} $pin_name]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { error "route_eco: no single pin $name for the antenna buffer" }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer antenna_buffer_${round}_$buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_out
+        incr buffers
+    }
+    puts "route_eco: round $round, $buffers antenna buffers at SRAM pins"
+}
+
 proc repair_round {round} {
     set block [ord::get_db_block]
     set cells_before [cell_state]
@@ -67,6 +96,7 @@ proc repair_round {round} {
 
     # repair
     global_route -start_incremental
+    buffer_macro_antenna_pins $round
     insert_clock_repeaters clk_eco_repeater_$round
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_hold_with_reset_removal 0.1
