@@ -83,3 +83,48 @@ proc repair_hold_with_reset_removal {margin} {
     repair_timing -hold -hold_margin $margin -verbose
     set_false_path -hold -from [get_ports rst_n]
 }
+
+# Sign-off holds each stream port's register to 0.5 ns from the mean clock arrival. Report-buffer
+# registers on a short branch came 0.53 ns early at the slow corner (run r15), so a port register
+# more than 0.4 ns early gets a clock delay buffer of about 0.3 ns, one for each group within
+# 100 um on a net. The delay cell is no clkbuf, so the repeaters above never take it for a level.
+proc early_port_registers {} {
+    uplevel #0 {source /opt/signoff/sdc.tcl}
+    lassign [::clock_arrival::measure clk] name arrivals means
+    set mean [dict get $means slow]
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports {s_axis_map_* m_axis_det_*}] {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    set registers [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+    set port_clock_pins {}
+    foreach register $registers { lappend port_clock_pins [get_full_name $register]/CLK }
+
+    set early [dict create]
+    dict for {pin corners} $arrivals {
+        if {[get_full_name $pin] ni $port_clock_pins || ![dict exists $corners slow]} continue
+        if {$mean - [dict get $corners slow] <= 0.4e-9} continue
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    puts "port registers: mean clk arrival [format %.3f [expr {$mean * 1e9}]] ns at ss,\
+        [llength [concat {*}[dict values $early]]] registers over 0.4 ns early"
+    return $early
+}
+
+proc delay_early_port_registers {prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffers 0
+    dict for {net_name pins} [early_port_registers] {
+        foreach group [pin_groups $pins] {
+            lassign $group group_pins x y
+            set name ${prefix}_$buffers
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s18_2 -net [get_nets $net_name] -load_pins $group_pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
+            [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+            incr buffers
+        }
+    }
+    puts "port registers: $buffers delay buffers"
+}

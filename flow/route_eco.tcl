@@ -36,8 +36,9 @@ proc report_repair_state {stage} {
     report_worst_slack -max
     report_worst_slack -min
     set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slow_clock_pins \
-        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [check_antennas]]
-    puts "route_eco: slew, capacitance, clock-pin slew, setup, hold and antenna misses: $counts"
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [check_antennas] \
+        [llength [concat {*}[dict values [early_port_registers]]]]]
+    puts "route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: $counts"
     return [tcl::mathop::+ {*}$counts]
 }
 
@@ -98,6 +99,7 @@ proc repair_round {round} {
     global_route -start_incremental
     buffer_macro_antenna_pins $round
     insert_clock_repeaters clk_eco_repeater_$round
+    delay_early_port_registers port_clock_delay_$round
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_hold_with_reset_removal 0.1
     repair_timing -setup -setup_margin 0.0 -verbose
