@@ -78,6 +78,8 @@ export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 
 # Repair on extracted parasitics, with the changed nets routed again, in rounds until none is left.
 export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
+# The routing step's session drops the placement settings, so the padding goes under a name of its own.
+export CFAR_DETAIL_PLACEMENT_PADDING = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # antennas are repaired with margin in the hook after global routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

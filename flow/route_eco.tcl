@@ -114,7 +114,7 @@ proc repair_round {round} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
-    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    set_placement_padding -global -left $::env(CFAR_DETAIL_PLACEMENT_PADDING) -right $::env(CFAR_DETAIL_PLACEMENT_PADDING)
     detailed_placement
 
     # Diodes from the router's antenna rounds stand without the padding, so the check goes without it.
