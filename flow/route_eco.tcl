@@ -90,6 +90,30 @@ proc buffer_macro_antenna_pins {round} {
     puts "route_eco: round $round, $buffers antenna buffers at SRAM pins"
 }
 
+# A pin without an access point stopped the router some ten minutes in (DRT-1231, run r14), on a
+# net that the repair had not touched. That net's wires are removed, and the route runs again.
+proc route_changed_nets {} {
+    set block [ord::get_db_block]
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        source flow/detail_route_pre.tcl
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} { error $message }
+        foreach {line pin} $pins {
+            set separator [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+            set wire [[[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "route_eco: wires of the net on $pin removed"
+        }
+    }
+    error "route_eco: pins without access points after three routes"
+}
+
 proc repair_round {round} {
     set block [ord::get_db_block]
     set cells_before [cell_state]
@@ -151,14 +175,11 @@ proc repair_round {round} {
     global_route -end_incremental -allow_congestion
 
     # detailed routing and antennas
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-    source flow/detail_route_pre.tcl
-    detailed_route {*}$route_args
+    route_changed_nets
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < 3} {
         repair_antennas
-        source flow/detail_route_pre.tcl
-        detailed_route {*}$route_args
+        route_changed_nets
         incr antenna_rounds
     }
 }
