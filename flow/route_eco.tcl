@@ -90,6 +90,33 @@ proc buffer_macro_antenna_pins {round} {
     puts "route_eco: round $round, $buffers antenna buffers at SRAM pins"
 }
 
+# SRAM outputs over their capacitance limit
+# repair_design left the read outputs of three SRAMs at up to 130 fF against 27.56 (runs r14 and
+# r15), so such a pin gets a buffer beside it that takes every load of its net.
+proc buffer_macro_capacitance_pins {round} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set buffers 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        foreach other [get_pins -of_objects $net] {
+            if {[get_property $other direction] eq "input"} { lappend loads $other }
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set buffer output_buffer_${round}_$buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_out
+        incr buffers
+    }
+    puts "route_eco: round $round, $buffers buffers at SRAM outputs"
+}
+
 # A pin without an access point stopped the router some ten minutes in (DRT-1231, run r14), on a
 # net that the repair had not touched. That net's wires are removed, and the route runs again.
 proc route_changed_nets {} {
@@ -122,6 +149,7 @@ proc repair_round {round} {
     # repair
     global_route -start_incremental
     buffer_macro_antenna_pins $round
+    buffer_macro_capacitance_pins $round
     insert_clock_repeaters clk_eco_repeater_$round
     delay_early_port_registers port_clock_delay_$round
     repair_design -slew_margin 20 -cap_margin 20 -verbose

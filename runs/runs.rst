@@ -143,10 +143,31 @@ Area is the standard-cell area without taps.
      - 5 (allowed, not read)
      - n/a
      - not read
+   * - r15
+     - 6e2c77e
+     - ``make signoff`` from a clean checkout, recorded: SIGNOFF FAIL
+       (antenna, electrical, clocks, and the obsolete slack row)
+     - +0.523 (sign-off, ``func``, ss)
+     - 0
+     - +0.091 in ``func`` at ff; ``capture`` removal met
+     - 0
+     - 0 KLayout markers, LVS clean, 1 antenna net
+     - 672,248
+   * - r16
+     - 4805a4e to a86031c
+     - four trials of the repair after detailed routing on the r11
+       database; the last stopped on DRT-0352 after its first round
+     - n/a
+     - n/a
+     - -0.08 after trial c
+     - n/a
+     - 0 router markers after each round
+     - n/a
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
-``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``. r01 ran on RTL whose
+``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r15_signoff.rst``,
+``r16_routed_repair_trials.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed
