@@ -119,26 +119,45 @@ proc buffer_macro_capacitance_pins {round} {
 
 # A pin without an access point stopped the router some ten minutes in (DRT-1231, run r14), on a
 # net that the repair had not touched. That net's wires are removed, and the route runs again.
+# Shorts between new pins and old wires over the new cells stayed through 60 passes (run r14), so
+# the wires of every net in a violation that is left are removed too, and the route runs again.
 proc route_changed_nets {} {
     set block [ord::get_db_block]
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+    set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+    set route_args [list -output_drc $report -droute_end_iter 20 -verbose 1]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
         source flow/detail_route_pre.tcl
+        file delete -force $report
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set output [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        if {![llength $pins]} { error $message }
-        foreach {line pin} $pins {
-            set separator [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-            set wire [[[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet] getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            puts "route_eco: wires of the net on $pin removed"
+        if {$failed} {
+            set nets {}
+            foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+                set separator [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+                lappend nets [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            }
+            if {![llength $nets]} { error $message }
+        } else {
+            if {![file exists $report]} return
+            set file [open $report]
+            set text [read $file]
+            close $file
+            set nets {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+            }
+            if {![llength $nets]} return
         }
+        set nets [lsort -unique $nets]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "route_eco: route $attempt, wires of [llength $nets] nets removed for the next route"
     }
-    error "route_eco: pins without access points after three routes"
+    error "route_eco: the route is not clean after three attempts"
 }
 
 proc repair_round {round} {
