@@ -110,7 +110,7 @@ SIGNOFF_DATABASE = build/signoff/cfar/layout/final.odb
 # estimates otherwise. make signoff requires the extracted one.
 PARASITICS ?= auto
 
-.PHONY: signoff own-checks signoff-command hold-buffers check-floorplan-final
+.PHONY: signoff own-checks signoff-command hold-buffers check-floorplan-final route-repair
 
 # every step runs, then the passed and failed ones are listed
 define run_steps
@@ -166,6 +166,12 @@ handoff: $(KIT_COPIES)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# repair after detailed routing on 5_2_route.odb, into 5_2_route_repaired.odb
+# The run target pipes the log through tee, so an error is found in the log.
+route-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	! grep -q '^Error' $(BUILD_DIR)/logs/5_2_route_repair.log
 
 # restarts one stage of the flow from its saved database, such as do-floorplan or do-place
 do-%:

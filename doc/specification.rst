@@ -607,6 +607,32 @@ which is why every macro is R0 or MX. Signals are routed on met1 to met4.
 The chip's grid feeds the block at the ends of its straps on the boundary,
 and static IR drop is held to 3% of the supply with 10 mW in each SRAM.
 
+Repair after routing
+--------------------
+
+Repair after global routing keeps half the slew and capacitance limits in
+hand, adds the clock repeaters and times the reset removal for hold repair.
+Diodes and the detailed router's detours still leave a few misses that
+only extraction shows. A repair stage after detailed routing
+(``make route-repair``) extracts the layout at the slow and fast corners
+with the kit's maximum and minimum rules and repairs, in rounds, until none
+is left or three rounds have run:
+
+- slew and capacitance, with 20% of the limits in hand;
+- SRAM outputs over their capacitance limit, with a buffer beside the pin
+  for all its loads;
+- SRAM inputs over the antenna ratio, with a buffer beside the pin;
+- clock pins slower than 0.18 ns at ss, with the clock repeaters;
+- stream port registers clocked more than 0.4 ns before the mean arrival
+  at ss, with a clock delay buffer (clkdlybuf4s18_2, about 0.3 ns);
+- hold with a margin of 0.1 ns, the reset removal included, then setup.
+
+Only new and resized cells move. Every net whose terminals changed, or that
+reaches such a cell, loses its wires and is routed again, with diode
+rounds. Nets in a violation that the router leaves are routed again too.
+The stage is not yet part of the flow, because its routes have not come
+clean.
+
 Kit-update ECO
 --------------
 

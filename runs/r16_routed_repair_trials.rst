@@ -63,8 +63,8 @@ which run r14 met in the flow too. Every detailed route of the stage now
 follows ``flow/detail_route_pre.tcl``, which allows the congestion and
 writes those guides again without the mark.
 
-The stage as it stands (commit 97c44e9) was not run again on r11. It ran in
-the flow of run r14.
+The stage was not run again on r11 after trial d. Its later form ran on the
+routed database of run r14 (record r14).
 
 .. list-table::
    :header-rows: 1

@@ -143,6 +143,16 @@ Area is the standard-cell area without taps.
      - 5 (allowed, not read)
      - n/a
      - not read
+   * - r14
+     - 607f962 to 9a816f2
+     - detailed route clean on the r13 tree, then the repair after detailed
+       routing: its routes kept 43 violations; no fill or GDS
+     - +0.43 after the first round (extracted, ss)
+     - 0
+     - +0.10 after the first round (extracted, ff)
+     - 5 (allowed, SRAM edge pins)
+     - 0 router markers before the repair, 43 after it
+     - not read
    * - r15
      - 6e2c77e
      - ``make signoff`` from a clean checkout, recorded: SIGNOFF FAIL
@@ -166,7 +176,7 @@ Area is the standard-cell area without taps.
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
-``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r15_signoff.rst``,
+``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
 ``r16_routed_repair_trials.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
