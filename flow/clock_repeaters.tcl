@@ -29,8 +29,24 @@ proc pin_groups {pins} {
     return [concat [pin_groups $low] [pin_groups $high]]
 }
 
+# one buffer for each group of clock pins on a net, beside the group
+proc buffer_pin_groups {cell prefix pins_by_net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffers 0
+    dict for {net_name pins} $pins_by_net {
+        foreach group [pin_groups $pins] {
+            lassign $group group_pins x y
+            set name ${prefix}_$buffers
+            insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $group_pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
+            [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+            incr buffers
+        }
+    }
+    return $buffers
+}
+
 proc insert_clock_repeaters {prefix} {
-    set block [ord::get_db_block]
     set slow_pins [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         set slew [get_property $pin slew_max_rise]
@@ -57,18 +73,7 @@ proc insert_clock_repeaters {prefix} {
         dict lappend slow_pins $net_name $pin
     }
 
-    set dbu [$block getDbUnitsPerMicron]
-    set repeaters 0
-    dict for {net_name pins} $slow_pins {
-        foreach group [pin_groups $pins] {
-            lassign $group group_pins x y
-            set name ${prefix}_$repeaters
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $net_name] -load_pins $group_pins \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
-            [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
-            incr repeaters
-        }
-    }
+    set repeaters [buffer_pin_groups sky130_fd_sc_hd__clkbuf_16 $prefix $slow_pins]
     puts "clock repeaters: [dict size $slow_pins] clock nets with slow or early pins, $repeaters repeaters"
 }
 
@@ -114,17 +119,6 @@ proc early_port_registers {} {
 }
 
 proc delay_early_port_registers {prefix} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set buffers 0
-    dict for {net_name pins} [early_port_registers] {
-        foreach group [pin_groups $pins] {
-            lassign $group group_pins x y
-            set name ${prefix}_$buffers
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s18_2 -net [get_nets $net_name] -load_pins $group_pins \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
-            [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
-            incr buffers
-        }
-    }
+    set buffers [buffer_pin_groups sky130_fd_sc_hd__clkdlybuf4s18_2 $prefix [early_port_registers]]
     puts "port registers: $buffers delay buffers"
 }
