@@ -102,6 +102,13 @@ the repair had not touched. Rerouting the nets named in them changed
 nothing, so the cause lies in where the new cells stand or in how the
 router takes the trunks' rule in an incremental route. It was not found.
 
+An incremental route of the same database with no change at all (3 passes,
+``detailed_route -droute_end_iter 3``) found 8 spacing misses at once, 7 on
+met1 and 1 on li1, where the full route had ended with none. It cleared
+them in its last pass. So the misses on the trunks come from the router's
+incremental reading of wires that the full route accepted, and the shorts
+at the new cells are the repair's own.
+
 The stage therefore stays out of the flow (``make route-repair`` runs it
 on a routed database), and the misses of run r15 stay open. The next
 attempt removes every wire after the repair and routes the whole block
