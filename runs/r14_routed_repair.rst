@@ -105,9 +105,10 @@ router takes the trunks' rule in an incremental route. It was not found.
 An incremental route of the same database with no change at all (3 passes,
 ``detailed_route -droute_end_iter 3``) found 8 spacing misses at once, 7 on
 met1 and 1 on li1, where the full route had ended with none. It cleared
-them in its last pass. So the misses on the trunks come from the router's
-incremental reading of wires that the full route accepted, and the shorts
-at the new cells are the repair's own.
+them in its last pass. Their places were not written, so it is not known
+whether they are the misses on the trunks. It shows that an incremental
+route reads the full route's wires with misses that the full route did not
+report.
 
 The stage therefore stays out of the flow (``make route-repair`` runs it
 on a routed database), and the misses of run r15 stay open. The next
