@@ -167,7 +167,8 @@ handoff: $(KIT_COPIES)
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# repair after detailed routing on 5_2_route.odb, into 5_2_route_repaired.odb
+# the repair after detailed routing again, from the routed database before it (5_2_route_drt.odb,
+# written by the stage), into 5_2_route_repaired.odb
 # The run target pipes the log through tee, so an error is found in the log.
 route-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair

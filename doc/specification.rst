@@ -614,7 +614,7 @@ Repair after global routing keeps half the slew and capacitance limits in
 hand, adds the clock repeaters and times the reset removal for hold repair.
 Diodes and the detailed router's detours still leave a few misses that
 only extraction shows. A repair stage after detailed routing
-(``make route-repair``) extracts the layout at the slow and fast corners
+(``flow/route_eco.tcl``, the last step of routing) extracts the layout at the slow and fast corners
 with the kit's maximum and minimum rules and repairs, in rounds, until none
 is left or three rounds have run:
 
@@ -627,11 +627,12 @@ is left or three rounds have run:
   at ss, with a clock delay buffer (clkdlybuf4s18_2, about 0.3 ns);
 - hold with a margin of 0.1 ns, the reset removal included, then setup.
 
-Only new and resized cells move. Every net whose terminals changed, or that
-reaches such a cell, loses its wires and is routed again, with diode
-rounds. Nets in a violation that the router leaves are routed again too.
-The stage is not yet part of the flow, because its routes have not come
-clean.
+Only new and resized cells move. Incremental routes of the changed nets
+kept shorts and spacing misses beside the new cells and on clock trunks,
+so the first round removes every signal wire and routes again from the
+guides. Later rounds and the diode rounds route incrementally, and a full
+route follows where that leaves a violation. ``make route-repair`` runs
+the stage again from the database that it starts from.
 
 Kit-update ECO
 --------------

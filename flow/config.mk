@@ -76,10 +76,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 
-# Repair on extracted parasitics, with the changed nets routed again (flow/route_eco.tcl), is not
-# part of the flow yet: in run r14 its routes kept 43 shorts and spacing misses. make route-repair
-# runs it on a routed database. The routing step's session drops the placement settings, so the
-# padding goes under a name of its own.
+# Repair on extracted parasitics after detailed routing (flow/route_eco.tcl), with a route from the
+# guides after it: estimates at global routing left slew, capacitance, antenna and port-skew misses
+# that only extraction showed (run r15). The routing step's session drops the placement settings,
+# so the padding goes under a name of its own.
+export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
 export CFAR_DETAIL_PLACEMENT_PADDING = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # antennas are repaired with margin in the hook after global routing

@@ -117,39 +117,66 @@ proc buffer_macro_capacitance_pins {round} {
     puts "route_eco: round $round, $buffers buffers at SRAM outputs"
 }
 
+# Incremental routes after the repair kept shorts between new pins and old wires, and spacing
+# misses on clock trunks, through 60 passes (run r14). A full route starts from the guides alone:
+# every signal wire is removed, as before the first detailed route of the flow.
+proc remove_signal_wires {} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "route_eco: wires of $removed nets removed, the route starts from the guides"
+}
+
+# A route with full set starts from the guides alone; otherwise it keeps the wires that stand and
+# stops after 20 passes, and a full route follows if it leaves a violation. After a full route,
+# nets in violations lose their wires and are routed again.
 # A pin without an access point stopped the router some ten minutes in (DRT-1231, run r14), on a
-# net that the repair had not touched. That net's wires are removed, and the route runs again.
-# Shorts between new pins and old wires over the new cells stayed through 60 passes (run r14), so
-# the wires of every net in a violation that is left are removed too, and the route runs again.
-proc route_changed_nets {} {
+# net that the repair had not touched; that net's wires are removed, and the route runs again.
+# Violations that four routes leave stay in the routing report and go to sign-off's DRC.
+proc route_nets {full} {
     set block [ord::get_db_block]
     set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-    set route_args [list -output_drc $report -droute_end_iter 20 -verbose 1]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {$full} { remove_signal_wires }
+    for {set attempt 1} {1} {incr attempt} {
         source flow/detail_route_pre.tcl
         file delete -force $report
+        set route_args [list -output_drc $report -verbose 1]
+        if {!$full || $attempt > 1} { lappend route_args -droute_end_iter 20 }
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args} message]
         set output [utl::teeStringEnd]
+        set nets {}
         if {$failed} {
-            set nets {}
             foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
                 set separator [string last / $pin]
                 set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
                 lappend nets [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
             }
             if {![llength $nets]} { error $message }
-        } else {
-            if {![file exists $report]} return
+        } elseif {[file exists $report]} {
             set file [open $report]
             set text [read $file]
             close $file
-            set nets {}
             foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
             }
-            if {![llength $nets]} return
+        }
+        if {![llength $nets]} return
+        if {$attempt == 4} {
+            puts "route_eco: violations of [llength [lsort -unique $nets]] nets left after four routes, see $report"
+            return
+        }
+        if {!$full && !$failed} {
+            remove_signal_wires
+            set full 1
+            set attempt 0
+            continue
         }
         set nets [lsort -unique $nets]
         foreach net $nets {
@@ -157,7 +184,6 @@ proc route_changed_nets {} {
         }
         puts "route_eco: route $attempt, wires of [llength $nets] nets removed for the next route"
     }
-    error "route_eco: the route is not clean after three attempts"
 }
 
 proc repair_round {round} {
@@ -210,23 +236,15 @@ proc repair_round {round} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
         }
     }
-    set rewired 0
-    foreach name [dict keys $changed_nets] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    puts "route_eco: round $round, [dict size $changed_nets] nets changed, $rewired wires removed"
+    puts "route_eco: round $round, [dict size $changed_nets] nets changed"
     global_route -end_incremental -allow_congestion
 
-    # detailed routing and antennas
-    route_changed_nets
+    # detailed routing from the guides, and antennas
+    route_nets [expr {$round == 1}]
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < 3} {
         repair_antennas
-        route_changed_nets
+        route_nets 0
         incr antenna_rounds
     }
 }

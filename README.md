@@ -29,11 +29,13 @@ registers (record r15). The fourth failed item, the pending row of the
 reset removal, is removed, since the removal now passes. Insertion delay
 at the slow corner stays missed.
 
-A repair stage after detailed routing (`flow/route_eco.tcl`, run by
-`make route-repair`) answers the r15 misses on extracted parasitics. On
-run r14 its first round cleared every slew, port-skew and antenna miss,
-but its incremental routes kept 43 shorts and spacing misses (record
-r14), so it is not yet part of the flow. The kit-update ECO is open.
+A repair stage after detailed routing (`flow/route_eco.tcl`) answers the
+r15 misses on extracted parasitics. On run r14 its first round cleared
+every slew, port-skew and antenna miss, but its incremental routes kept
+43 shorts and spacing misses (record r14). The stage is now the last step
+of routing and routes every net again from the guides after its first
+round. No whole run of the flow with it is recorded yet, so the figures
+below come from r15, without it. The kit-update ECO is open.
 
 Figures come from run r15 (commit 6e2c77e, sign-off's extracted
 parasitics) unless the row names another run. Every figure that rests on
@@ -46,7 +48,7 @@ the SRAMs' typical-only views is an estimate.
 | scan shift and capture at 25 MHz | setup +7.30 ns in both; removal of `rst_n` at the reset synchronizer in `capture` met | `signoff run`, r15 | met |
 | hold at the fast corner | +0.091 ns in every mode | `signoff run`, r15 | met |
 | uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | `signoff run`, r15 | met |
-| slew, capacitance, clock-pin slew, port skew | 8 pins over 1.0 ns (worst 1.099 ns), 3 SRAM outputs over 27.56 fF (worst 64.15 fF); clock-pin slew within 150 ps at tt; port skew 0.531 ns against 0.5 (28 stream port registers more than 0.4 ns early) | `signoff run`, r15 | **missed**; cleared by the repair after detailed routing on r14, which is not yet in the flow |
+| slew, capacitance, clock-pin slew, port skew | 8 pins over 1.0 ns (worst 1.099 ns), 3 SRAM outputs over 27.56 fF (worst 64.15 fF); clock-pin slew within 150 ps at tt; port skew 0.531 ns against 0.5 (28 stream port registers more than 0.4 ns early) | `signoff run`, r15 | **missed**; cleared by the repair after detailed routing on r14, which r15 did not have |
 | insertion delay at most 3.5 ns on each clock | `clk` 4.241 ns at ss (2.363 tt, 1.558 ff); `hclk` 1.082 ns at ss | `scripts/insertion_delay.tcl` on sign-off's SPEF, r15 | **missed at the slow corner** after three attempts |
 | hold buffers under 8% of cell area | 1.31% | `scripts/hold_buffers.tcl`, r15 | met |
 | 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r15 | met and fixed |
@@ -66,9 +68,8 @@ the SRAMs' typical-only views is an estimate.
 
 Open items, in the order they will be taken:
 
-- routes of the repair after detailed routing that come clean (record r14
-  names the violations), the stage in the flow, then `make signoff` from a
-  clean checkout of it with `--record`;
+- `make signoff` from a clean checkout with the repair stage in the flow,
+  recorded with `--record`;
 - insertion delay on `clk` at the slow corner (4.241 ns, r15);
 - the kit-update ECO.
 
@@ -126,7 +127,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 and the sky130A PDK in
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, in `build/cfar` |
 | `make signoff` | the flow to GDS, `signoff run signoff/cfar.toml --record` whole, then every own check; fails where any fails |
 | `make own-checks` | scan shift, four-state reset, insertion delay at three corners, hold-buffer share and floorplan check on the final layout |
-| `make route-repair` | the repair after detailed routing on `5_2_route.odb`, into `5_2_route_repaired.odb` (not yet part of the flow) |
+| `make route-repair` | the repair after detailed routing again, from the routed database before it (`5_2_route_drt.odb`), into `5_2_route_repaired.odb` |
 | `make handoff` | the hand-off views of the final layout in `build/cfar/handoff`: GDS, abstract LEF, Liberty and SPEF at the three sign-off corners, the netlist with and without supplies, and the SDC of each mode |
 | `python3 model/gen_cases.py` | writes every case in `tests/cases/` |
 
