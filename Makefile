@@ -6,16 +6,17 @@ SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 NUM_CORES = 8
 
 # Runs repeat exactly only at a fixed thread count, so every step gets the same one.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD_DIR) \
-	RESULTS_DIR=$(CURDIR)/$(RESULTS_DIR) \
-	LOG_DIR=$(CURDIR)/$(BUILD_DIR)/logs \
-	REPORTS_DIR=$(CURDIR)/$(BUILD_DIR)/reports \
-	OBJECTS_DIR=$(CURDIR)/$(BUILD_DIR)/objects \
+	WORK_HOME=$(CURDIR)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(1)/results \
+	LOG_DIR=$(CURDIR)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) \
 	KLAYOUT_TECH_FILE=$(CURDIR)/$(KIT_COPY_DIR)/sky130hd.lyt \
 	CFAR_SCAN_EN_FREE=1
+ORFS = $(call orfs_in,$(BUILD_DIR))
 
 KIT_COPIES = $(KIT_COPY_DIR)/$(SRAM).lef $(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib $(KIT_COPY_DIR)/sky130hd.lyt
 
@@ -87,8 +88,10 @@ power-sources:
 # scan shift through every chain
 DATABASE ?= $(RESULTS_DIR)/6_final.odb
 
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
+
 scan-shift:
-	DATABASE=$(DATABASE) OUT=$(BUILD_DIR)/scan_shift bash scripts/scan_shift_check.sh
+	DATABASE=$(DATABASE) OUT=$(SCAN_SHIFT_DIR) bash scripts/scan_shift_check.sh
 
 # the test command of CI: every step runs, and the last line counts them
 ci:
@@ -123,9 +126,10 @@ define run_steps
 	test -z "$$failed"
 endef
 
+# The ECO runs from the flow's routed database whatever the verdict on it.
 signoff: export PARASITICS = extracted
 signoff:
-	$(call run_steps,gds signoff-command $(OWN_CHECKS))
+	$(call run_steps,gds signoff-command $(OWN_CHECKS) eco eco-signoff-command eco-own-checks)
 
 own-checks:
 	$(call run_steps,$(OWN_CHECKS))
@@ -177,3 +181,58 @@ route-repair:
 # restarts one stage of the flow from its saved database, such as do-floorplan or do-place
 do-%:
 	$(ORFS) $@
+
+# kit-update ECO
+# The update's views are written from the installed kit at build time. The ECO starts from the
+# flow's routed database, keeps its outline, pins and macros, and is filled and streamed by the
+# flow's own last stages with the updated views.
+KIT_UPDATE_DIR = build/kit_update
+KIT_UPDATE_CAP_SCALE = 1.12
+ECO_DIR = build/cfar_eco
+ECO_RESULTS_DIR = $(ECO_DIR)/results
+UPDATED_LIB = $(CURDIR)/$(KIT_UPDATE_DIR)/sky130_fd_sc_hd__$(1).lib $(CURDIR)/$(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib
+ORFS_ECO = $(call orfs_in,$(ECO_DIR)) \
+	TECH_LEF=$(CURDIR)/$(KIT_UPDATE_DIR)/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(CURDIR)/$(KIT_UPDATE_DIR)/sky130_fd_sc_hd_merged.lef \
+	LIB_FILES="$(call UPDATED_LIB,tt_025C_1v80)" \
+	SLOW_LIB_FILES="$(call UPDATED_LIB,ss_100C_1v60)" \
+	FAST_LIB_FILES="$(call UPDATED_LIB,ff_n40C_1v95)" \
+	LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_UPDATE_DIR)/setRC.tcl \
+	CFAR_RCX_DIR=$(CURDIR)/$(KIT_UPDATE_DIR) \
+	KIT_UPDATE_DIR=$(CURDIR)/$(KIT_UPDATE_DIR) \
+	KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE)
+ECO_SETTINGS = DATABASE=$(ECO_RESULTS_DIR)/6_final.odb SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift \
+	SPEF_DIR=build/signoff/cfar_eco/parasitics SIGNOFF_DATABASE=build/signoff/cfar_eco/layout/final.odb
+
+.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells
+
+KIT_UPDATE_VIEWS = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt \
+	sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef setRC.tcl \
+	rules.openrcx.sky130A.max.calibre rules.openrcx.sky130A.nom.calibre rules.openrcx.sky130A.min.calibre)
+
+$(KIT_UPDATE_VIEWS) &: flow/kit_update.tcl Makefile
+	KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) tclsh flow/kit_update.tcl $(KIT_UPDATE_DIR)
+
+kit-update: $(KIT_UPDATE_VIEWS)
+
+eco: kit-update $(KIT_COPIES)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_RESULTS_DIR)
+	cp $(RESULTS_DIR)/5_2_route.odb $(ECO_RESULTS_DIR)/5_2_route_start.odb
+	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS_DIR)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit_update.tcl RUN_LOG_NAME_STEM=5_2_route
+	! grep -q '^Error' $(ECO_DIR)/logs/5_2_route.log
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+eco-signoff-command:
+	signoff run signoff/cfar_eco.toml -j $(NUM_CORES) --record
+
+banned-cells: $(KIT_UPDATE_DIR)/banned_cells.txt
+	DATABASE=$(ECO_RESULTS_DIR)/6_final.odb BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt $(OPENROAD) scripts/banned_cells.tcl
+
+eco-own-checks:
+	$(call run_steps,banned-cells $(addprefix eco-,$(OWN_CHECKS)))
+
+eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_SETTINGS)

@@ -82,6 +82,7 @@ export PRE_DETAIL_ROUTE_TCL = flow/detail_route_pre.tcl
 # so the padding goes under a name of its own.
 export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
 export CFAR_DETAIL_PLACEMENT_PADDING = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+export CFAR_RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # antennas are repaired with margin in the hook after global routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -1,0 +1,89 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_start.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source flow/route_repair.tcl
+set block [ord::get_db_block]
+
+# macros before the update
+set macro_places [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+# layer capacitance of the update
+# The database carries the technology LEF that it was built with, so its met1 to met3 values are
+# raised here as the updated LEF raises them.
+set scale $::env(KIT_UPDATE_CAP_SCALE)
+foreach name {met1 met2 met3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    $layer setCapacitance [expr {[$layer getCapacitance] * $scale}]
+    $layer setEdgeCapacitance [expr {[$layer getEdgeCapacitance] * $scale}]
+}
+
+# banned cells
+set file [open $::env(KIT_UPDATE_DIR)/banned_cells.txt]
+set banned [split [string trim [read $file]] \n]
+close $file
+if {![llength $banned]} { error "eco: the banned cell list is empty" }
+set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
+
+# Each banned cell is replaced in place by an allowed cell with the same pins. The delay gates
+# become the delay buffer of the nearest delay at ff and the same width, and the four-input cells
+# their drive-2 version. Timing repair then works on the new cells.
+set replacements {
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__buf_1
+    sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__buf_1
+    sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__buf_1
+}
+set swaps [dict create]
+set replaced {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} continue
+    if {[dict exists $replacements $master]} {
+        set target [dict get $replacements $master]
+    } else {
+        set target [regsub {_1$} $master _2]
+    }
+    if {$target in $banned || [get_lib_cells -quiet */$target] eq ""} {
+        error "eco: no allowed replacement for $master"
+    }
+    replace_cell [$inst getName] $target
+    lappend replaced [$inst getName]
+    dict incr swaps "$master $target"
+}
+dict for {pair count} $swaps {
+    puts "eco: [lindex $pair 0] -> [lindex $pair 1]: $count"
+}
+puts "eco: [tcl::mathop::+ {*}[dict values $swaps]] banned instances replaced"
+
+# The replaced cells are legalized in the first repair round, whose route starts from the guides.
+read_extracted 5_2_route_eco_start
+report_repair_state "after the replacement"
+repair_round 1 $replaced
+read_extracted 5_2_route_eco_1
+set round 1
+while {[report_repair_state "before round [expr {$round + 1}]"] > 0 && $round < 3} {
+    incr round
+    repair_round $round
+    read_extracted 5_2_route_eco_$round
+}
+
+# outline, pins and macros stay
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[dict get $macro_places [$inst getName]] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        error "eco: macro [$inst getName] moved"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $banned} { error "eco: [$inst getName] is still [[$inst getMaster] getName]" }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

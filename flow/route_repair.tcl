@@ -1,0 +1,250 @@
+source flow/clock_repeaters.tcl
+source flow/prepare_legalize.tcl
+
+# Estimates left slew, capacitance and clock-pin misses that only extraction showed (run r11).
+# This stage repairs them on the routed layout and routes the changed nets again.
+
+# extracted parasitics
+# Extraction runs in a session of its own, since it rewrites the wires as single paths, and the
+# router then refused some of them as diagonal (DRT-1010 on nets that the repair had not touched).
+proc read_extracted {stage} {
+    set database $::env(RESULTS_DIR)/$stage.odb
+    if {$stage ne "5_2_route_drt"} { orfs_write_db $database }
+    set ::env(EXTRACT_DATABASE) $database
+    set ::env(EXTRACT_PREFIX) $::env(RESULTS_DIR)/$stage
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 flow/route_extract.tcl >@ stdout 2>@ stderr
+
+    # Nets that the repair builds or changes lose their extracted parasitics. They get placement
+    # estimates, since without a source the repair took them as bare pins and left 4 ns edges
+    # behind its new long-wire buffers.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(EXTRACT_PREFIX)_$corner.spef
+    }
+}
+
+proc report_repair_state {stage} {
+    puts "route_eco: $stage"
+    report_check_types -max_slew -max_capacitance
+    set slow_clock_pins 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew ne "" && $slew > 0.18} { incr slow_clock_pins }
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $slow_clock_pins \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [check_antennas] \
+        [llength [concat {*}[dict values [early_port_registers]]]]]
+    puts "route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: $counts"
+    return [tcl::mathop::+ {*}$counts]
+}
+
+# cells and net terminals before the repair
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+proc net_terminals {} {
+    set terminals [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        dict set terminals [$net getName] [lsort $names]
+    }
+    return $terminals
+}
+
+# SRAM inputs with an antenna violation
+# Diodes beside an SRAM input did not bring its long met4 wire within the side-area ratio (run r15,
+# addr0 at 13,949 against 11,650 after five rounds of diodes), so the pin gets a buffer beside
+# it, which leaves the pin a short wire.
+proc buffer_macro_antenna_pins {round} {
+    set block [ord::get_db_block]
+    set report $::env(REPORTS_DIR)/5_route_eco_antennas_$round.log
+    check_antennas -report_file $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set buffers 0
+    foreach line $lines {
+        if {![regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master_name]} continue
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || ![$master isBlock]} continue
+        set name [string map {\\ {}} $pin_name]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { error "route_eco: no single pin $name for the antenna buffer" }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer antenna_buffer_${round}_$buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_out
+        incr buffers
+    }
+    puts "route_eco: round $round, $buffers antenna buffers at SRAM pins"
+}
+
+# SRAM outputs over their capacitance limit
+# repair_design left the read outputs of three SRAMs at up to 130 fF against 27.56 (runs r14 and
+# r15), so such a pin gets a buffer beside it that takes every load of its net.
+proc buffer_macro_capacitance_pins {round} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set buffers 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        foreach other [get_pins -of_objects $net] {
+            if {[get_property $other direction] eq "input"} { lappend loads $other }
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set buffer output_buffer_${round}_$buffers
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_out
+        incr buffers
+    }
+    puts "route_eco: round $round, $buffers buffers at SRAM outputs"
+}
+
+# Incremental routes after the repair kept shorts between new pins and old wires, and spacing
+# misses on clock trunks, through 60 passes (run r14). A full route starts from the guides alone:
+# every signal wire is removed, as before the first detailed route of the flow.
+proc remove_signal_wires {} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "route_eco: wires of $removed nets removed, the route starts from the guides"
+}
+
+# A route with full set starts from the guides alone; otherwise it keeps the wires that stand and
+# stops after 20 passes, and a full route follows if it leaves a violation. After a full route,
+# nets in violations lose their wires and are routed again.
+# A pin without an access point stopped the router some ten minutes in (DRT-1231, run r14), on a
+# net that the repair had not touched; that net's wires are removed, and the route runs again.
+# Violations that four routes leave stay in the routing report and go to sign-off's DRC.
+proc route_nets {full} {
+    set block [ord::get_db_block]
+    set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+    if {$full} { remove_signal_wires }
+    for {set attempt 1} {1} {incr attempt} {
+        source flow/detail_route_pre.tcl
+        file delete -force $report
+        set route_args [list -output_drc $report -verbose 1]
+        if {!$full || $attempt > 1} { lappend route_args -droute_end_iter 20 }
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        set nets {}
+        if {$failed} {
+            foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+                set separator [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+                lappend nets [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            }
+            if {![llength $nets]} { error $message }
+        } elseif {[file exists $report]} {
+            set file [open $report]
+            set text [read $file]
+            close $file
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+            }
+        }
+        if {![llength $nets]} return
+        if {$attempt == 4} {
+            puts "route_eco: violations of [llength [lsort -unique $nets]] nets left after four routes, see $report"
+            return
+        }
+        if {!$full && !$failed} {
+            remove_signal_wires
+            set full 1
+            set attempt 0
+            continue
+        }
+        set nets [lsort -unique $nets]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "route_eco: route $attempt, wires of [llength $nets] nets removed for the next route"
+    }
+}
+
+# Cells named in replaced were changed before the round and are legalized with the new ones.
+proc repair_round {round {replaced {}}} {
+    set block [ord::get_db_block]
+    set cells_before [cell_state]
+    foreach name $replaced { dict unset cells_before $name }
+    set terminals_before [net_terminals]
+
+    # repair
+    global_route -start_incremental
+    buffer_macro_antenna_pins $round
+    buffer_macro_capacitance_pins $round
+    insert_clock_repeaters clk_eco_repeater_$round
+    delay_early_port_registers port_clock_delay_$round
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_hold_with_reset_removal 0.1
+    repair_timing -setup -setup_margin 0.0 -verbose
+
+    # Cells that the repair left alone are locked, so that only new and resized cells move.
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[dict get $cells_before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+    }
+    set_placement_padding -global -left $::env(CFAR_DETAIL_PLACEMENT_PADDING) -right $::env(CFAR_DETAIL_PLACEMENT_PADDING)
+    detailed_placement
+
+    # Diodes from the router's antenna rounds stand without the padding, so the check goes without it.
+    set_placement_padding -global -left 0 -right 0
+    check_placement -verbose
+    foreach inst $unchanged { $inst setPlacementStatus PLACED }
+    global_connect
+
+    # Every net whose terminals changed, or that reaches a new, moved or resized cell, is routed again.
+    set cells_after [cell_state]
+    set changed_nets [dict create]
+    dict for {name terminals} [net_terminals] {
+        if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals} {
+            dict set changed_nets $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
+        }
+    }
+    puts "route_eco: round $round, [dict size $changed_nets] nets changed"
+    global_route -end_incremental -allow_congestion
+
+    # detailed routing from the guides, and antennas
+    route_nets [expr {$round == 1}]
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 3} {
+        repair_antennas
+        route_nets 0
+        incr antenna_rounds
+    }
+}

@@ -1,0 +1,38 @@
+include = ["signoff/cfar.limits.toml", "signoff/cfar.power.toml", "signoff/cfar.common.toml"]
+name = "cfar_eco"
+design = "design.json"
+patience = 4
+
+[vars]
+results = "build/cfar_eco/results"
+update = "build/kit_update"
+
+# The ECO changes no function, so the frozen synthesis stays the reference.
+[files]
+synth = "build/cfar/results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# views of the kit update, written at build time by flow/kit_update.tcl
+[platform]
+lef = ["$update/sky130_fd_sc_hd.tlef", "$update/sky130_fd_sc_hd_merged.lef"]
+
+[[corner]]
+name = "ss_100C_1v60"
+lib = "$update/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "$update/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "$update/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "$update/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "$update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "$update/rules.openrcx.sky130A.min.calibre"
+
+[frozen]
+start = "build/cfar/results/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the kit update replaces cells and repairs timing; outline, pins and function stay"
