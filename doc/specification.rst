@@ -639,10 +639,47 @@ Kit-update ECO
 
 After sign-off, a kit update bans every delay-gate cell (the dlygate and
 dlymetal families) and every four-input cell of drive strength 1, and
-raises met1 to met3 capacitance by 12% in both layer RC and extraction. A
-script builds the updated views from the installed kit at build time. The
-ECO keeps the outline, pins and macro placement, replaces the banned
-instances (every non-reset scan flip-flop sdfxtp_1 among them), repairs
-timing at the new capacitance, and routes incrementally. Its sign-off
-configuration ``signoff/cfar_eco.toml`` has the same limits. The ECO is not
-started.
+raises met1 to met3 capacitance by 12% in both layer RC and extraction.
+``make kit-update`` writes the updated views from the installed kit into
+``build/kit_update``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - ``banned_cells.txt``
+     - the banned cells, derived from the typical Liberty: names with
+       dlygate or dlymetal, and cells of drive 1 with four input pins
+       (38 cells, sdfxtp_1, sdfxbp_1, dfbbn_1 and dfbbp_1 among them)
+   * - Liberty at ss, tt and ff
+     - banned cells removed
+   * - technology LEF
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of met1 to met3
+       times 1.12
+   * - cell LEF
+     - banned macros removed
+   * - layer RC (``setRC.tcl``)
+     - met1 to met3 capacitance times 1.12
+   * - extraction rules, max, nom and min
+     - coupling and fringe capacitance of every met1 to met3 table times
+       1.12
+
+``make eco`` starts from the flow's routed database (``5_2_route.odb``)
+and keeps its outline, pins and macro placement. Each banned instance is
+replaced in place by an allowed cell with the same pins: a four-input cell
+or scan flip-flop by its drive-2 version, dlygate4sd3_1 by
+clkdlybuf4s50_1 (0.29 ns against 0.35 ns at ff, the same width) and
+dlymetal6s2s_1 by buf_1. The database's met1 to met3 capacitance is raised
+as in the updated LEF, and the repair rounds of the flow's last routing
+step follow on parasitics extracted with the updated rules. The first
+round legalizes the replaced cells with every other cell locked and routes
+every net again from the guides. The flow's fill and GDS stages then run
+with the updated views in ``build/cfar_eco``.
+
+``signoff/cfar_eco.toml`` signs the ECO off with the same limits, the
+updated Liberty, LEF and extraction rules, and the signed-off layout as the
+frozen start (ports, logic, pins, pin order and outline kept). Its figures
+cells_added, cells_removed and cells_resized are the change count. The own
+check ``scripts/banned_cells.tcl`` counts banned instances and fails on
+any.

@@ -67,12 +67,7 @@ read_extracted 5_2_route_eco_start
 report_repair_state "after the replacement"
 repair_round 1 $replaced
 read_extracted 5_2_route_eco_1
-set round 1
-while {[report_repair_state "before round [expr {$round + 1}]"] > 0 && $round < 3} {
-    incr round
-    repair_round $round
-    read_extracted 5_2_route_eco_$round
-}
+repair_rounds 1
 
 # outline, pins and macros stay
 foreach inst [$block getInsts] {

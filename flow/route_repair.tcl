@@ -37,7 +37,7 @@ proc report_repair_state {stage} {
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [check_antennas] \
         [llength [concat {*}[dict values [early_port_registers]]]]]
     puts "route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: $counts"
-    return [tcl::mathop::+ {*}$counts]
+    return $counts
 }
 
 # cells and net terminals before the repair
@@ -246,5 +246,22 @@ proc repair_round {round {replaced {}}} {
         repair_antennas
         route_nets 0
         incr antenna_rounds
+    }
+}
+
+# Rounds go on while extraction shows a miss, three at most. A round that leaves the same counts
+# ends them: 17 clock-gate pins of the template stayed at 0.198 ns through two rounds (run r18).
+proc repair_rounds {round} {
+    set counts [report_repair_state "before round [expr {$round + 1}]"]
+    while {[tcl::mathop::+ {*}$counts] > 0 && $round < 3} {
+        incr round
+        repair_round $round
+        read_extracted 5_2_route_eco_$round
+        set previous $counts
+        set counts [report_repair_state "before round [expr {$round + 1}]"]
+        if {$counts eq $previous} {
+            puts "route_eco: round $round left the same misses, so the repair stops"
+            break
+        }
     }
 }

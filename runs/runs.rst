@@ -173,11 +173,21 @@ Area is the standard-cell area without taps.
      - n/a
      - 0 router markers after each round
      - n/a
+   * - r18
+     - a9cc852, ae08d04
+     - the repair after detailed routing on the r15 database, first round
+       routed from the guides: clean; three rounds; no fill or GDS
+     - +0.58 after round 3 (extracted, ss)
+     - 0
+     - +0.10 after round 3 (extracted, ff)
+     - n/a
+     - 0 router markers after each round, 0 antenna nets
+     - not read
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
 ``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
-``r16_routed_repair_trials.rst``. r01 ran on RTL whose
+``r16_routed_repair_trials.rst``, ``r18_routed_repair_full_route.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed

@@ -3,13 +3,15 @@ name = "cfar_eco"
 design = "design.json"
 patience = 4
 
+# base is the signed-off flow's results, the ECO's start
 [vars]
 results = "build/cfar_eco/results"
+base = "build/cfar/results"
 update = "build/kit_update"
 
 # The ECO changes no function, so the frozen synthesis stays the reference.
 [files]
-synth = "build/cfar/results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -33,6 +35,6 @@ lib = "$update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "$update/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
-start = "build/cfar/results/6_final.odb"
+start = "$base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update replaces cells and repairs timing; outline, pins and function stay"
