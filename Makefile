@@ -153,6 +153,8 @@ check-floorplan-final:
 # Each corner gets an openroad session of its own, with only that corner's libraries loaded.
 DESIGN = cfar_top
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 .PHONY: handoff
 
@@ -165,6 +167,7 @@ handoff: $(KIT_COPIES)
 	DATABASE=$(RESULTS_DIR)/6_final.odb OUT=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff_abstract.tcl
 	for corner in $(SIGNOFF_CORNERS); do \
 		DATABASE=$(RESULTS_DIR)/6_final.odb CORNER=$$corner SRAM_LIB=$(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib OUT=$(HANDOFF_DIR) \
+			CELL_LIB_DIR=$(HANDOFF_LIB_DIR) RCX_DIR=$(HANDOFF_RCX_DIR) \
 			$(OPENROAD) scripts/handoff_views.tcl || exit 1; \
 	done
 
@@ -204,7 +207,7 @@ ORFS_ECO = $(call orfs_in,$(ECO_DIR)) \
 ECO_SETTINGS = DATABASE=$(ECO_RESULTS_DIR)/6_final.odb SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift \
 	SPEF_DIR=build/signoff/cfar_eco/parasitics SIGNOFF_DATABASE=build/signoff/cfar_eco/layout/final.odb
 
-.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells
+.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells eco-handoff
 
 KIT_UPDATE_VIEWS = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt \
 	sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -236,3 +239,9 @@ eco-own-checks:
 
 eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_SETTINGS)
+
+# hand-off views of the ECO, with the updated views and the change count
+eco-handoff: kit-update
+	$(MAKE) --no-print-directory handoff RESULTS_DIR=$(ECO_RESULTS_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+		HANDOFF_LIB_DIR=$(KIT_UPDATE_DIR) HANDOFF_RCX_DIR=$(KIT_UPDATE_DIR)
+	cp $(ECO_DIR)/reports/eco_changes.txt $(ECO_DIR)/handoff/

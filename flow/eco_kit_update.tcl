@@ -4,9 +4,11 @@ set_propagated_clock [all_clocks]
 source flow/route_repair.tcl
 set block [ord::get_db_block]
 
-# macros before the update
+# cells and macros before the update
+set masters_before [dict create]
 set macro_places [dict create]
 foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
         dict set macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
@@ -69,7 +71,7 @@ repair_round 1 $replaced
 read_extracted 5_2_route_eco_1
 repair_rounds 1
 
-# outline, pins and macros stay
+# macros stay, banned cells are gone
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     if {[dict get $macro_places [$inst getName]] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
@@ -79,6 +81,32 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $banned} { error "eco: [$inst getName] is still [[$inst getMaster] getName]" }
 }
+
+# change count
+set added 0
+set resized 0
+set masters_after [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set masters_after $name $master
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne $master} {
+        incr resized
+    }
+}
+set removed [llength [lmap name [dict keys $masters_before] { if {[dict exists $masters_after $name]} continue; set name }]]
+set file [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $file "instances added   $added"
+puts $file "instances removed $removed"
+puts $file "instances resized $resized"
+dict for {pair count} $swaps {
+    puts $file "replaced [lindex $pair 0] by [lindex $pair 1]: $count"
+}
+close $file
+puts "eco: $added instances added, $removed removed, $resized resized"
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -3,7 +3,7 @@ set corner $::env(CORNER)
 # libraries of this corner alone
 # With several corners loaded, write_timing_model gives the fast view the slow clock-to-output.
 # The SRAM has a typical view only, so it stands in every corner.
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DATABASE)
 set design [[ord::get_db_block] getName]
@@ -20,7 +20,7 @@ foreach {name ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set out $::env(OUT)
 define_process_corner -ext_model_index 0 $rc
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rc.calibre
 write_spef $out/${design}_$corner.spef
 read_spef $out/${design}_$corner.spef
 
