@@ -24,7 +24,7 @@ KIT_COPIES = $(KIT_COPY_DIR)/$(SRAM).lef $(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 all: place
 
-$(KIT_COPIES) &: flow/kit_copies.tcl
+$(KIT_COPIES) &: flow/kit_copies.tcl flow/text_files.tcl
 	tclsh flow/kit_copies.tcl $(KIT_COPY_DIR)
 
 # synthesis
@@ -214,7 +214,7 @@ KIT_UPDATE_VIEWS = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt \
 	sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef setRC.tcl \
 	rules.openrcx.sky130A.max.calibre rules.openrcx.sky130A.nom.calibre rules.openrcx.sky130A.min.calibre)
 
-$(KIT_UPDATE_VIEWS) &: flow/kit_update.tcl Makefile
+$(KIT_UPDATE_VIEWS) &: flow/kit_update.tcl flow/text_files.tcl Makefile
 	KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) tclsh flow/kit_update.tcl $(KIT_UPDATE_DIR)
 
 kit-update: $(KIT_UPDATE_VIEWS)

@@ -4,18 +4,7 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set out [lindex $argv 0]
 file mkdir $out
 
-proc slurp {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc spit {path text} {
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 # liberty without the address and mask slew limit
 # The 0.04 ns limit is met by no cell and stops repair_design at the slow corner.

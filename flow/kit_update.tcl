@@ -8,18 +8,7 @@ if {![string is double -strict $scale] || $scale <= 0} {
     error "capacitance scale '$scale' is not a positive number"
 }
 
-proc slurp {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc spit {path text} {
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
+source [file join [file dirname [info script]] text_files.tcl]
 
 proc scaled {value} {
     return [format %.7g [expr {$value * $::scale}]]
