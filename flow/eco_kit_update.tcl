@@ -1,10 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_start.odb 5_1_grt.sdc
+load_design 5_2_route_replaced.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source flow/route_repair.tcl
 set block [ord::get_db_block]
 
-# cells and macros before the update
+# cells replaced in the session before, and the masters before the update
 set masters_before [dict create]
 set macro_places [dict create]
 foreach inst [$block getInsts] {
@@ -12,6 +12,19 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         dict set macro_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
+}
+set swaps [dict create]
+set replaced {}
+set file [open $::env(RESULTS_DIR)/replaced_cells.txt]
+foreach line [split [string trim [read $file]] \n] {
+    lassign $line name master target
+    dict set masters_before $name $master
+    lappend replaced $name
+    dict incr swaps "$master $target"
+}
+close $file
+dict for {pair count} $swaps {
+    puts "eco: [lindex $pair 0] -> [lindex $pair 1]: $count"
 }
 
 # layer capacitance of the update
@@ -30,39 +43,6 @@ set banned [split [string trim [read $file]] \n]
 close $file
 if {![llength $banned]} { error "eco: the banned cell list is empty" }
 set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
-
-# Each banned cell is replaced in place by an allowed cell with the same pins. The delay gates
-# become the delay buffer of the nearest delay at ff and the same width, and the four-input cells
-# their drive-2 version. Timing repair then works on the new cells.
-set replacements {
-    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-    sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-    sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__buf_1
-    sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__buf_1
-    sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__buf_1
-}
-set swaps [dict create]
-set replaced {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $banned} continue
-    if {[dict exists $replacements $master]} {
-        set target [dict get $replacements $master]
-    } else {
-        set target [regsub {_1$} $master _2]
-    }
-    if {$target in $banned || [get_lib_cells -quiet */$target] eq ""} {
-        error "eco: no allowed replacement for $master"
-    }
-    replace_cell [$inst getName] $target
-    lappend replaced [$inst getName]
-    dict incr swaps "$master $target"
-}
-dict for {pair count} $swaps {
-    puts "eco: [lindex $pair 0] -> [lindex $pair 1]: $count"
-}
-puts "eco: [tcl::mathop::+ {*}[dict values $swaps]] banned instances replaced"
 
 # The replaced cells are legalized in the first repair round, whose route starts from the guides.
 read_extracted 5_2_route_eco_start
