@@ -44,8 +44,16 @@ close $file
 if {![llength $banned]} { error "eco: the banned cell list is empty" }
 set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 
-# The replaced cells are legalized in the first repair round, whose route starts from the guides.
-read_extracted 5_2_route_eco_start
+# The legalizer put a replaced flip-flop over a locked router diode (DPL-0033), so the diodes are
+# legalized with the replaced cells.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { lappend replaced [$inst getName] }
+}
+
+# The old wires short some pins of the replaced cells, which stops extraction (ODB-0390), so the
+# database before the replacement is extracted. Its nets are the same. The replaced cells are
+# legalized in the first repair round, whose route starts from the guides.
+read_extracted 5_2_route_eco_start $::env(RESULTS_DIR)/5_2_route_start.odb
 report_repair_state "after the replacement"
 repair_round 1 $replaced
 read_extracted 5_2_route_eco_1

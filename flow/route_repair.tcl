@@ -7,9 +7,14 @@ source flow/prepare_legalize.tcl
 # extracted parasitics
 # Extraction runs in a session of its own, since it rewrites the wires as single paths, and the
 # router then refused some of them as diagonal (DRT-1010 on nets that the repair had not touched).
-proc read_extracted {stage} {
+# With a source, that database is extracted in place of the one in memory.
+proc read_extracted {stage {source ""}} {
     set database $::env(RESULTS_DIR)/$stage.odb
-    if {$stage ne "5_2_route_drt"} { orfs_write_db $database }
+    if {$source ne ""} {
+        set database $source
+    } elseif {$stage ne "5_2_route_drt"} {
+        orfs_write_db $database
+    }
     set ::env(EXTRACT_DATABASE) $database
     set ::env(EXTRACT_PREFIX) $::env(RESULTS_DIR)/$stage
     exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 flow/route_extract.tcl >@ stdout 2>@ stderr
