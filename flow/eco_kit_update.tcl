@@ -17,7 +17,7 @@ set swaps [dict create]
 set replaced {}
 set file [open $::env(RESULTS_DIR)/replaced_cells.txt]
 foreach line [split [string trim [read $file]] \n] {
-    lassign $line name master target
+    if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name master target]} { error "eco: unread line $line" }
     dict set masters_before $name $master
     lappend replaced $name
     dict incr swaps "$master $target"
