@@ -227,6 +227,7 @@ eco: kit-update $(KIT_COPIES)
 	ECO_START=$(ECO_RESULTS_DIR)/5_2_route_start.odb ECO_OUT=$(ECO_RESULTS_DIR)/5_2_route_replaced.odb \
 		ECO_REPLACED=$(ECO_RESULTS_DIR)/replaced_cells.txt BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
 		UPDATED_LIB=$(KIT_UPDATE_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib SRAM_LIB=$(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+		SYNTH_IN=$(RESULTS_DIR)/1_2_yosys.v SYNTH_OUT=$(ECO_RESULTS_DIR)/1_2_yosys.v \
 		$(OPENROAD) flow/eco_replace.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_kit_update.tcl RUN_LOG_NAME_STEM=5_2_route
 	! grep -q '^Error' $(ECO_DIR)/logs/5_2_route.log

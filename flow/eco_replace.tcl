@@ -25,11 +25,8 @@ set replacements {
     sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__buf_1
     sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__buf_1
 }
-set list [open $::env(ECO_REPLACED) w]
-set count 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $banned} continue
+proc replacement {master} {
+    global replacements banned updated_liberty
     if {[dict exists $replacements $master]} {
         set target [dict get $replacements $master]
     } else {
@@ -38,6 +35,15 @@ foreach inst [$block getInsts] {
     if {$target in $banned || ![string match "*cell (\"$target\")*" $updated_liberty]} {
         error "eco: no allowed replacement for $master"
     }
+    return $target
+}
+
+set list [open $::env(ECO_REPLACED) w]
+set count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} continue
+    set target [replacement $master]
     set name [$inst getName]
     if {![replace_cell $name $target] || [[$inst getMaster] getName] ne $target} {
         error "eco: $name does not take $target"
@@ -48,3 +54,19 @@ foreach inst [$block getInsts] {
 close $list
 puts "eco: $count banned instances replaced"
 write_db $::env(ECO_OUT)
+
+# synthesized netlist in the updated kit
+# Sign-off compares the final netlist with the synthesized one, whose banned cells have no view in
+# the update, so they get the same replacements there.
+set file [open $::env(SYNTH_IN)]
+set netlist [read $file]
+close $file
+set count 0
+foreach master $banned {
+    if {![regexp "\\m$master\\M" $netlist]} continue
+    incr count [regsub -all "\\m$master\\M" $netlist [replacement $master] netlist]
+}
+set file [open $::env(SYNTH_OUT) w]
+puts -nonewline $file $netlist
+close $file
+puts "eco: $count banned cells replaced in the synthesized netlist"

@@ -9,9 +9,10 @@ results = "build/cfar_eco/results"
 base = "build/cfar/results"
 update = "build/kit_update"
 
-# The ECO changes no function, so the frozen synthesis stays the reference.
+# The ECO changes no function. Its reference is the frozen synthesis with the same replacements of
+# banned cells, written by flow/eco_replace.tcl.
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
