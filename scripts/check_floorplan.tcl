@@ -215,7 +215,7 @@ proc trace_chain {index} {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SCD"} { set next $load }
-                if {[regexp {__(buf|clkbuf|dlygate\w+|dlymetal\w+)_} [[$load getMaster] getName]]} { lappend tree [[$load findITerm X] getNet] }
+                if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_} [[$load getMaster] getName]]} { lappend tree [[$load findITerm X] getNet] }
             }
         }
         if {$ends_at_port || $next eq "NULL"} break

@@ -10,7 +10,7 @@ re-tested), and sends the target list on a 64-bit AXI4-Stream. An AHB-Lite
 slave on its own clock sets it up. It is built flat on sky130hd at 82 MHz
 with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![final layout of run r15: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched](runs/layout_r15.png)
+![final layout of run r17: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched](runs/layout_r17.png)
 
 The specification is `doc/specification.rst` with `doc/interface.rst`; the
 review findings are in `doc/design_review.rst` and the integration notes in
@@ -19,59 +19,60 @@ review findings are in `doc/design_review.rst` and the integration notes in
 ## State
 
 The design is **not signed off**. The RTL is frozen at commit 19885db and
-the outline with it. Run r15 was `make signoff` from a clean checkout of
-commit 6e2c77e, recorded in `runs/signoff.csv`: the flow reached GDS with
-no router marker, and sign-off gave SIGNOFF FAIL with 25 checks passed
-(DRC, LVS, IR drop, power, setup and hold in every mode among them). The
-misses are one SRAM input over the antenna ratio, 8 slew pins and 3 SRAM
-outputs over their limits, and port skew of 0.531 ns at stream port
-registers (record r15). The fourth failed item, the pending row of the
-reset removal, is removed, since the removal now passes. Insertion delay
-at the slow corner stays missed.
+the outline with it. Run r17 was `make signoff` from a clean checkout of
+commit a9cc852, recorded in `runs/signoff.csv`, with the repair after
+detailed routing as the last step of routing. Sign-off passed 26 checks
+and gave SIGNOFF FAIL: the antenna and clock checks failed only on their
+obsolete pending rows, now removed, and the one open miss is three scan
+outputs without a port buffer (record r17). With the pending list of this
+commit that run reads as open, not as a pass. Insertion delay of `clk` at
+the slow corner stays missed (4.238 ns against 3.5).
 
-A repair stage after detailed routing (`flow/route_eco.tcl`) answers the
-r15 misses on extracted parasitics. On run r14 its first round cleared
-every slew, port-skew and antenna miss, but its incremental routes kept
-43 shorts and spacing misses (record r14). The stage is now the last step
-of routing and routes every net again from the guides after its first
-round. No whole run of the flow with it is recorded yet, so the figures
-below come from r15, without it. The kit-update ECO is open.
+The kit-update ECO (`make eco`, `signoff/cfar_eco.toml`) is written and
+has run once, as run r19, from the routed database of run r15. Its figures
+are in the table below and in record r19. `make signoff` now runs the ECO
+and its sign-off after the flow's, but no whole run of it from a clean
+checkout is recorded yet.
 
-Figures come from run r15 (commit 6e2c77e, sign-off's extracted
+Figures come from run r17 (commit a9cc852, sign-off's extracted
 parasitics) unless the row names another run. Every figure that rests on
 the SRAMs' typical-only views is an estimate.
 
 | target (customer requirement) | measured | source | state |
 |---|---|---|---|
-| core clock 82 MHz, `func`, slow corner | setup slack +0.523 ns | `signoff run`, r15 | met |
-| fabric clock 50 MHz | met in the same run (worst `func` path +0.523 ns over both clocks) | `signoff run`, r15 | met |
-| scan shift and capture at 25 MHz | setup +7.30 ns in both; removal of `rst_n` at the reset synchronizer in `capture` met | `signoff run`, r15 | met |
-| hold at the fast corner | +0.091 ns in every mode | `signoff run`, r15 | met |
-| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | `signoff run`, r15 | met |
-| slew, capacitance, clock-pin slew, port skew | 8 pins over 1.0 ns (worst 1.099 ns), 3 SRAM outputs over 27.56 fF (worst 64.15 fF); clock-pin slew within 150 ps at tt; port skew 0.531 ns against 0.5 (28 stream port registers more than 0.4 ns early) | `signoff run`, r15 | **missed**; cleared by the repair after detailed routing on r14, which r15 did not have |
-| insertion delay at most 3.5 ns on each clock | `clk` 4.241 ns at ss (2.363 tt, 1.558 ff); `hclk` 1.082 ns at ss | `scripts/insertion_delay.tcl` on sign-off's SPEF, r15 | **missed at the slow corner** after three attempts |
-| hold buffers under 8% of cell area | 1.31% | `scripts/hold_buffers.tcl`, r15 | met |
-| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r15 | met and fixed |
-| map west, detections east, AHB-Lite and scan south | every pin on its edge | floorplan check, r15 | met |
-| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | `signoff run`, r15 | met |
-| static IR drop at most 3% per rail, 10 mW a SRAM | 0.39% (7.10 mV), fed at the met5 strap ends on the west and east edges | `signoff run`, r15 | met (estimate: SRAM power from `power.macro_mw`) |
-| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | `signoff run`, r15 | met |
-| antenna | 1 net: SRAM input addr0[5], side-area ratio 13,949 against 11,650 | `signoff run`, r15 | **missed**; a buffer beside the pin in the repair after detailed routing |
-| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 84,169 placed with buffers, diodes and taps | `signoff run`, r15 | **over the plan**, see the specification (Size and lane count) |
-| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | bench run `workload`, r15 | met |
-| power | 164.6 mW on the workload at tt, 118.4 mW of it in the SRAMs | `signoff run`, r15 | estimate |
-| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; mutants 30 of 30, and 18 of 20 in control logic | `signoff run`, r15 | pass |
-| scan chains | 8,627 of 8,627 flip-flops in eight chains, shift simulation passes on the final layout | `make scan-shift`, r15 | met |
-| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | `signoff run`, r15 | pass |
-| kit-update ECO | not started | | open |
-| sign-off (`make signoff`, whole, recorded) | SIGNOFF FAIL: antenna, electrical, clocks, and the obsolete pending row of slack | r15 | open |
+| core clock 82 MHz, `func`, slow corner | setup slack +0.526 ns | `signoff run`, r17 | met |
+| fabric clock 50 MHz | met in the same run (worst `func` path +0.526 ns over both clocks) | `signoff run`, r17 | met |
+| scan shift and capture at 25 MHz | setup +7.34 ns in both; removal of `rst_n` at the reset synchronizer in `capture` met | `signoff run`, r17 | met |
+| hold at the fast corner | +0.105 ns in every mode | `signoff run`, r17 | met |
+| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | `signoff run`, r17 | met |
+| slew, capacitance, clock-pin slew, port skew | no pin over; worst slew 0.764 ns, worst SRAM output 19.05 fF against 27.56; clock-pin slew 113.7 ps at tt against 150; port skew 0.381 ns against 0.5 | `signoff run`, r17 | met |
+| port buffers | `scan_out[2]`, `scan_out[3]` and `scan_out[7]` have none | `signoff run`, r17 | **missed**; the chain stitching joins them to their last flip-flop's output net |
+| insertion delay at most 3.5 ns on each clock | `clk` 4.238 ns at ss (2.361 tt, 1.556 ff); `hclk` 1.083 ns at ss | `scripts/insertion_delay.tcl` on sign-off's SPEF, r17 | **missed at the slow corner** after three attempts |
+| hold buffers under 8% of cell area | 1.41% | `scripts/hold_buffers.tcl`, r17 | met |
+| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2), core 2524.48 x 1887.68 um, 45.97% | floorplan check, r17 | met and fixed |
+| map west, detections east, AHB-Lite and scan south | every pin on its edge | floorplan check, r17 | met |
+| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | `signoff run`, r17 | met |
+| static IR drop at most 3% per rail, 10 mW a SRAM | 0.39% (7.10 mV), fed at the met5 strap ends on the west and east edges | `signoff run`, r17 | met (estimate: SRAM power from `power.macro_mw`) |
+| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | `signoff run`, r17 | met |
+| antenna | no net over | `signoff run`, r17 | met |
+| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 84,348 placed with buffers, diodes and taps | `signoff run`, r17 | **over the plan**, see the specification (Size and lane count) |
+| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | bench run `workload`, r17 | met |
+| power | 164.7 mW on the workload at tt, 118.4 mW of it in the SRAMs | `signoff run`, r17 | estimate |
+| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; mutants 30 of 30, and 18 of 20 in control logic | `signoff run`, r17 | pass |
+| scan chains | 8,627 of 8,627 flip-flops in eight chains, shift simulation passes on the final layout | `make scan-shift`, r17 | met |
+| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | `signoff run`, r17 | pass |
+| kit-update ECO: no banned instance | ECO_BANNED | `scripts/banned_cells.tcl`, r19 | ECO_BANNED_STATE |
+| kit-update ECO: full sign-off at the updated RC | ECO_SIGNOFF | `signoff run signoff/cfar_eco.toml`, r19 | ECO_SIGNOFF_STATE |
+| kit-update ECO: instances added, removed, resized | 244 added (112 diodes, 109 hold delay buffers, 10 clock repeaters), 0 removed, 5,839 resized (5,828 banned cells replaced) | start and end databases of r19 | done on the r15 database |
+| sign-off (`make signoff`, whole, recorded) | SIGNOFF FAIL: antenna and clocks on obsolete pending rows, electrical open (port buffers) | r17 | open |
 
 Open items, in the order they will be taken:
 
-- `make signoff` from a clean checkout with the repair stage in the flow,
-  recorded with `--record`;
-- insertion delay on `clk` at the slow corner (4.241 ns, r15);
-- the kit-update ECO.
+- port buffers on the scan outputs that share their last flip-flop's
+  output net with functional logic;
+- `make signoff` from a clean checkout with the ECO in it, recorded with
+  `--record` for both configurations;
+- insertion delay on `clk` at the slow corner (4.238 ns, r17).
 
 Known weaknesses:
 
@@ -89,9 +90,14 @@ Known weaknesses:
   slew by themselves.
 - Incremental detailed routing after the repair on the routed layout kept
   43 shorts and spacing misses in run r14, some of them on clock trunks that
-  the repair had not touched. The cause is not found.
-- The stock detailed routing of run r15 took five rounds of diodes, and
-  one SRAM input stayed over the antenna ratio.
+  the repair had not touched. The cause is not found. The stage's first
+  round now routes every net from the guides, which costs 35 to 45 minutes.
+- Seventeen clock-gate inputs of `u_psf_template` stay at 0.198 ns at ss on
+  one repeater net, over the 0.18 ns that the repair aims at (record r18).
+  Sign-off's clock-pin slew limit at tt is met.
+- The flow's first detailed routing needs five rounds of diodes, and an
+  SRAM input can stay over the antenna ratio until the repair stage puts
+  a buffer beside it.
 - Global routing of run r14 left 5 overflows in SRAM edge-pin cells, which
   the flow allows, and its incremental reroutes marked their guides
   congested. The guides are written again before detailed routing.
@@ -108,7 +114,7 @@ Known weaknesses:
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | own checks and reports: floorplan and scan targets, scan shift, insertion delay, hold-buffer share, placed timing, reset X check, IR feed points |
-| `signoff/` | sign-off configuration `cfar.toml`, the specification's limits, open items |
+| `signoff/` | sign-off configurations `cfar.toml` and `cfar_eco.toml` with their shared part, the specification's limits, open items |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
 ## Tools
@@ -125,8 +131,11 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 and the sky130A PDK in
 | `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and the floorplan check; ends with a count of passed and failed steps |
 | `make bench` | lock, design and testbench checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, in `build/cfar` |
-| `make signoff` | the flow to GDS, `signoff run signoff/cfar.toml --record` whole, then every own check; fails where any fails |
+| `make signoff` | the flow to GDS, `signoff run signoff/cfar.toml --record` whole, every own check, then the ECO, its sign-off and its own checks; fails where any fails |
 | `make own-checks` | scan shift, four-state reset, insertion delay at three corners, hold-buffer share and floorplan check on the final layout |
+| `make kit-update` | the views of the kit update in `build/kit_update`: banned cell list, Liberty and cell LEF without them, technology LEF, layer RC and extraction rules with met1 to met3 capacitance times 1.12 |
+| `make eco` | the kit-update ECO from the flow's routed database, to GDS in `build/cfar_eco` |
+| `make eco-signoff-command`, `make eco-own-checks`, `make eco-handoff` | sign-off of the ECO with `signoff/cfar_eco.toml`, the own checks on it with the count of banned instances, and its hand-off views with the change count |
 | `make route-repair` | the repair after detailed routing again, from the routed database before it (`5_2_route_drt.odb`), into `5_2_route_repaired.odb` |
 | `make handoff` | the hand-off views of the final layout in `build/cfar/handoff`: GDS, abstract LEF, Liberty and SPEF at the three sign-off corners, the netlist with and without supplies, and the SDC of each mode |
 | `python3 model/gen_cases.py` | writes every case in `tests/cases/` |
