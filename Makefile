@@ -207,7 +207,7 @@ ORFS_ECO = $(call orfs_in,$(ECO_DIR)) \
 ECO_SETTINGS = DATABASE=$(ECO_RESULTS_DIR)/6_final.odb SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift \
 	SPEF_DIR=build/signoff/cfar_eco/parasitics SIGNOFF_DATABASE=build/signoff/cfar_eco/layout/final.odb
 
-.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells eco-handoff
+.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells eco-changes eco-handoff
 
 KIT_UPDATE_VIEWS = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt \
 	sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -239,8 +239,12 @@ eco-signoff-command:
 banned-cells: $(KIT_UPDATE_DIR)/banned_cells.txt
 	DATABASE=$(ECO_RESULTS_DIR)/6_final.odb BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt $(OPENROAD) scripts/banned_cells.tcl
 
+# Changes against the signed-off layout: sizes, added buffers and diodes, and the update's replacements.
+eco-changes:
+	START=$(RESULTS_DIR)/6_final.odb FINAL=$(ECO_RESULTS_DIR)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl
+
 eco-own-checks:
-	$(call run_steps,banned-cells $(addprefix eco-,$(OWN_CHECKS)))
+	$(call run_steps,banned-cells eco-changes $(addprefix eco-,$(OWN_CHECKS)))
 
 eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_SETTINGS)
