@@ -670,16 +670,24 @@ and keeps its outline, pins and macro placement. Each banned instance is
 replaced in place by an allowed cell with the same pins: a four-input cell
 or scan flip-flop by its drive-2 version, dlygate4sd3_1 by
 clkdlybuf4s50_1 (0.29 ns against 0.35 ns at ff, the same width) and
-dlymetal6s2s_1 by buf_1. The database's met1 to met3 capacitance is raised
-as in the updated LEF, and the repair rounds of the flow's last routing
-step follow on parasitics extracted with the updated rules. The first
-round legalizes the replaced cells with every other cell locked and routes
-every net again from the guides. The flow's fill and GDS stages then run
-with the updated views in ``build/cfar_eco``.
+dlymetal6s2s_1 by buf_1. The replacement runs in a session with the
+installed kit's Liberty (``flow/eco_replace.tcl``), since the timer needs a
+view of the cell that it replaces, and it writes the synthesized netlist
+with the same replacements as sign-off's reference. The ECO session then
+loads the updated views, raises the database's met1 to met3 capacitance
+as in the updated LEF, and runs the repair rounds of the flow's last
+routing step on parasitics extracted with the updated rules. The first
+round's extraction reads the database before the replacement, because the
+old wires touch pins of the larger cells. That round legalizes the
+replaced cells and the router's diodes with every other cell locked and
+routes every net again from the guides. The flow's fill and GDS stages
+then run with the updated views in ``build/cfar_eco``.
 
 ``signoff/cfar_eco.toml`` signs the ECO off with the same limits, the
 updated Liberty, LEF and extraction rules, and the signed-off layout as the
 frozen start (ports, logic, pins, pin order and outline kept). Its figures
 cells_added, cells_removed and cells_resized are the change count. The own
 check ``scripts/banned_cells.tcl`` counts banned instances and fails on
-any.
+any, and ``scripts/eco_changes.tcl`` counts the instances added, removed
+and resized against the signed-off layout and fails on any change other
+than a size, an added buffer or diode, or one of the replacements above.

@@ -183,11 +183,33 @@ Area is the standard-cell area without taps.
      - n/a
      - 0 router markers after each round, 0 antenna nets
      - not read
+   * - r17
+     - a9cc852
+     - ``make signoff`` from a clean checkout, recorded: SIGNOFF FAIL
+       (antenna and clocks on obsolete pending rows, electrical open on
+       three unbuffered scan outputs)
+     - +0.526 (sign-off, ``func``, ss)
+     - 0
+     - +0.105 in every mode at ff
+     - 0
+     - 0 KLayout markers, LVS clean, 0 antenna nets
+     - 673,476
+   * - r19
+     - e609042
+     - kit-update ECO on the r15 database to GDS, signed off with
+       ``cfar_eco.toml`` (record r19)
+     - +0.81 after round 3 (extracted, updated rules, ss)
+     - 0
+     - +0.10 after round 3 (extracted, updated rules, ff)
+     - n/a
+     - 0 router markers after each round
+     - 687,511
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
 ``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
-``r16_routed_repair_trials.rst``, ``r18_routed_repair_full_route.rst``. r01 ran on RTL whose
+``r16_routed_repair_trials.rst``, ``r17_signoff.rst``, ``r18_routed_repair_full_route.rst``,
+``r19_eco_kit_update.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed
