@@ -57,8 +57,8 @@ First review
        timed within one stage, lanes placed by bank, first write at the
        fourth edge.
      - assertion in ``clean_engine`` (at most 7 cycles), placed timing
-     - assertion holds in every run; ``func`` setup met at +0.342 ns on the
-       routed layout of r11
+     - assertion holds in every run; ``func`` setup met at +0.526 ns on the
+       routed layout of r17
    * - R5
      - An AHB-Lite access in the first ``hclk`` cycle after ``hresetn`` was
        lost while a reset synchronizer still held the bridge.
@@ -73,10 +73,8 @@ First review
      - set_max_delay on ``rst_n`` in ``func`` only, timed as an input in
        ``capture``, held by case analysis in ``shift``.
      - sign-off timing in every mode
-     - open: setup passes in every mode on the routed layout of r11, but
-       the removal of ``rst_n`` at the reset synchronizer in ``capture``
-       misses by 0.464 ns at ss; repaired after global routing from commit
-       1ca76f2 (run r13)
+     - closed, setup, hold and the removal of ``rst_n`` in ``capture`` pass
+       in every mode on the routed layout of r17
    * - R7
      - A partial tile kept the block busy, so every configuration write
        returned ERROR until ``rst_n``.
@@ -93,7 +91,7 @@ First review
        buffers and large clock gates, since depth and not wire sets the
        delay (records r07 and r08).
      - own insertion-delay script on the final layout
-     - open, 4.170 ns at the slow corner on the routed layout of r11
+     - open, 4.238 ns at the slow corner on the routed layout of r17
        (extracted); the tree of commit 1ca76f2 gave 3.776 ns after the tree
        in r13
    * - R9
