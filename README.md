@@ -61,9 +61,9 @@ the SRAMs' typical-only views is an estimate.
 | testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; mutants 30 of 30, and 18 of 20 in control logic | `signoff run`, r17 | pass |
 | scan chains | 8,627 of 8,627 flip-flops in eight chains, shift simulation passes on the final layout | `make scan-shift`, r17 | met |
 | clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | `signoff run`, r17 | pass |
-| kit-update ECO: no banned instance | ECO_BANNED | `scripts/banned_cells.tcl`, r19 | ECO_BANNED_STATE |
-| kit-update ECO: full sign-off at the updated RC | ECO_SIGNOFF | `signoff run signoff/cfar_eco.toml`, r19 | ECO_SIGNOFF_STATE |
-| kit-update ECO: instances added, removed, resized | 244 added (112 diodes, 109 hold delay buffers, 10 clock repeaters), 0 removed, 5,839 resized (5,828 banned cells replaced) | start and end databases of r19 | done on the r15 database |
+| kit-update ECO: no banned instance | none of 38 banned masters among 464,207 instances (5,828 before) | `scripts/banned_cells.tcl`, r19 | met on the r15 database |
+| kit-update ECO: full sign-off at the updated RC | SIGNOFF FAIL, 28 passed: setup +0.805 ns (`func`, ss), hold +0.101 ns, IR 0.36%, DRC 0, LVS clean; failed frozen logic (the command reads banned cells at the start as removed logic, pending as a fault of the command, `scripts/eco_changes.tcl` stands in and passes), electrical (the same three scan outputs) and record (not run with `--record`); insertion delay of `clk` 4.399 ns at ss | `signoff run signoff/cfar_eco.toml`, r19, not recorded | **open** |
+| kit-update ECO: instances added, removed, resized | 244 added (112 diodes, 109 hold delay buffers, 10 clock repeaters), 0 removed, 5,839 resized (5,828 banned cells replaced); sign-off counts 132 added without diodes and 1,099 moved | `scripts/eco_changes.tcl` and `frozen`, r19 | done on the r15 database |
 | sign-off (`make signoff`, whole, recorded) | SIGNOFF FAIL: antenna and clocks on obsolete pending rows, electrical open (port buffers) | r17 | open |
 
 Open items, in the order they will be taken:
