@@ -679,6 +679,17 @@ on a net beside the next level's buffers gets one too, so that it is
 clocked at the depth of the leaves. Insertion delay is held to 3.5 ns on
 each clock at every corner and measured by ``scripts/insertion_delay.tcl``.
 
+Clock nets above the leaves (pin, trunks, regions and the inner levels of
+the hclk tree) are routed on met3 and met4. The first global route keeps
+them there, but an incremental reroute in the repair after global routing
+put 1,184 um of the trunk of region 30 on met2 (record r27), and its edge
+reached 1.01 ns at ss. After each incremental route, in the repair after
+global routing, after the diodes and in each round of the repair after
+detailed routing, such a net is found by its guides below met3 that span
+more than one routing cell, and its driver is moved three cells and back
+with a route after each move, which puts the net on met3 and met4 again
+(``flow/clock_layers.tcl``).
+
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
 The met5 straps cross each macro's met4 supply bars (``vccd1``, ``vssd1``),
 which is why every macro is R0 or MX. Signals are routed on met1 to met4.

@@ -1,4 +1,5 @@
 source flow/clock_repeaters.tcl
+source flow/clock_layers.tcl
 source flow/prepare_legalize.tcl
 
 # Estimates left slew, capacitance and clock-pin misses that only extraction showed (run r11).
@@ -543,6 +544,7 @@ proc repair_round {round {replaced {}}} {
     set cells [changed_cells $cells_before]
     puts "route_eco: round $round, [llength $nets] nets with changed terminals, [llength $cells] cells changed"
     global_route -end_incremental -allow_congestion
+    lappend nets {*}[reroute_low_clock_nets]
 
     # detailed routing and antennas
     # The kit-update ECO replaces thousands of cells in place before its first round, so that
