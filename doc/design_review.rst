@@ -90,10 +90,11 @@ First review
      - A designed trunk of one clkbuf_16 stage from the pin to branch
        buffers and large clock gates, since depth and not wire sets the
        delay (records r07 and r08).
-     - own insertion-delay script on the final layout, run r27
-     - closed: 3.336 ns at the slow corner on the routed, extracted
-       layout of run r27 (tree built by location), against 4.073 ns in
-       r23 and 4.238 ns in r17
+     - own insertion-delay script on the final layout, runs r27 and r28
+     - closed: 3.081 ns at the slow corner on the routed, extracted
+       layout of run r28 (tree built by location, trunks on met3 and
+       met4), 3.336 ns in r27, against 4.073 ns in r23 and 4.238 ns in
+       r17
    * - R9
      - A report SRAM turned to face east leaves its supply bars parallel to
        the met5 straps and unconnected.
@@ -206,9 +207,10 @@ and on run r17's database at the same stage.
        the free tree (record r20). The tree of ``clk`` is then built by
        location, with the gates beside the register leaf buffers on the
        taps and inverter pairs on the long nets (record r25).
-     - insertion-delay check at ss, tt and ff on runs r23 and r27
-     - closed: 3.336 / 1.936 / 1.314 ns at ss / tt / ff on run r27
-       (extracted, tree by location); 4.073 ns at ss on r23
+     - insertion-delay check at ss, tt and ff on runs r23, r27 and r28
+     - closed: 3.081 / 1.763 / 1.198 ns at ss / tt / ff on run r28
+       (extracted, tree by location); 3.336 ns at ss on r27, 4.073 ns
+       on r23
    * - C1
      - The clock repeaters after global routing took 407 gates that the
        tree builder hangs a level up for registers clocked early, and gave
@@ -219,9 +221,9 @@ and on run r17's database at the same stage.
      - Gates are left out of that rule (commit 98d2877): 79 repeaters on
        r23, 5 of them below a gate. The tree by location has four levels
        from the pin pair to the leaves (record r25).
-     - insertion-delay check on runs r23 and r27
-     - closed: 8 repeaters after global routing in r27, none below a
-       gate, and 3.336 ns at ss
+     - insertion-delay check on runs r23, r27 and r28
+     - closed: 8 repeaters after global routing in r27 and in r28, none
+       below a gate, and 3.081 ns at ss in r28
    * - C2
      - Clock power at tt with default activity rose from 30.8 to 43.5 mW,
        since 277 clkbuf_16 now drive only gates and never stop, and the
@@ -230,9 +232,9 @@ and on run r17's database at the same stage.
      - medium
      - None in this change. The power of the workload is read from
        sign-off and stated in the README.
-     - sign-off's power on runs r23 and r27
-     - open: 177.1 mW on the workload at tt in r27 (clock 30.8 mW),
-       178.9 mW in r23, 164.7 mW in r17
+     - sign-off's power on runs r23, r27 and r28
+     - open: 177.1 mW on the workload at tt in r28 and r27 (clock
+       30.8 mW), 178.9 mW in r23, 164.7 mW in r17
    * - C3
      - The SRAM clock feed looked for register leaf buffers and counted
        gates as registers and the tree builder's dummy loads as other
@@ -241,11 +243,12 @@ and on run r17's database at the same stage.
      - low
      - Only flip-flops count, and dummy loads are passed over: 268
        register leaves found on tH.
-     - SRAM clock arrivals in run r27
+     - SRAM clock arrivals in runs r27 and r28
      - closed: the tree by location gives each SRAM pin a leaf buffer on
-       the taps (record r25); in r27 the earliest SRAM clock pin arrived
-       at 1.940 ns at ss against a mean of 2.515 ns at the port
-       registers, and hold passed at +0.103 ns
+       the taps (record r25); in r28 the earliest SRAM clock pin arrived
+       at 1.938 ns at ss against a mean of 2.502 ns at the port
+       registers, and hold passed at +0.105 ns (r27: 1.940, 2.515 and
+       +0.103 ns)
    * - C4
      - No mode times a change of ``scan_en``. Its net is a chain of about
        25 buffers, 20.56 ns at ss from the port to the latest scan enable

@@ -6,8 +6,8 @@ nine sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It is placed between
 the range-Doppler processor (west) and the tracking DSP (east), with its
 register port, clocks, resets and scan ports facing the fabric to the
 south. Its ports and their behaviour are specified in the interface
-document. Figures below come from run r27 (commit f9a54dd), whose layout
-is not signed off (README, State), unless another run is named.
+document. Figures below come from run r28 (commit 199c4bb, signed off as
+run r28s), unless another run is named.
 
 Views
 -----
@@ -89,22 +89,22 @@ Clocks
      - notes
    * - ``clk``
      - 82 MHz
-     - 3.336 / 1.936 / 1.314 ns
+     - 3.081 / 1.763 / 1.198 ns
      - core clock, enters at the south centre
    * - ``hclk``
      - 50 MHz
-     - 0.901 / 0.514 / 0.347 ns
+     - 0.902 / 0.515 / 0.347 ns
      - fabric clock, asynchronous to ``clk``
 
 Insertion delay is the largest latency from the port to a register or
 SRAM clock pin, with the 5% late derate, measured by
-``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r27, the
+``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r28, the
 larger of the rising and falling edges. The target is 3.5 ns on each clock
-at every corner, and both clocks meet it. The timing models of run r27
+at every corner, and both clocks meet it. The timing models of run r28
 (``make handoff``) give the spread of the tree as their clock tree path,
 without derate and with an ideal edge at the port: ``clk`` from 1.777 to
-2.911 ns at ss, 1.025 to 1.648 ns at tt and 0.695 to 1.078 ns at ff, and
-``hclk`` from 0.623 to 0.644, 0.358 to 0.374 and 0.245 to 0.257 ns. The chip's clock tree must
+2.760 ns at ss, 1.025 to 1.589 ns at tt and 0.695 to 1.081 ns at ff, and
+``hclk`` from 0.622 to 0.643, 0.357 to 0.373 and 0.243 to 0.257 ns. The chip's clock tree must
 deliver the neighbours' clocks with the block's insertion delay, because
 the port budgets count from the block's registers.
 
@@ -113,8 +113,8 @@ Port budgets
 
 Every input and output delay counts from the clock edge at one register of
 the block whose latency is nearest the mean of its tree at every corner.
-In run r27 these are ``u_candidate_table/entry[45]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_ahb_bridge/req_wdata[21]$_DFFE_PP_/CLK`` for ``hclk``, named
+In run r28 these are ``u_candidate_table/entry[520]$_DFFE_PP_/CLK`` for
+``clk`` and ``u_ahb_bridge/hrdata[20]$_DFFE_PP_/CLK`` for ``hclk``, named
 in the hand-off SDC by ``-reference_pin``. The delays below are the time taken
 outside the block, with 0 ns as the hold budget.
 
@@ -195,8 +195,8 @@ Test
 Every flip-flop is a scan flip-flop in eight chains, seven on ``clk`` with
 1,219 to 1,220 flip-flops each (``scan_in[6:0]`` to ``scan_out[6:0]``) and
 one on ``hclk`` with 89 (``scan_in[7]`` to ``scan_out[7]``), 8,627 in all
-in run r27. Every scan output has a port buffer of its own, 13.8 to
-28.8 um from its pin in run r27.
+in run r28. Every scan output has a port buffer of its own, 13.8 to
+28.9 um from its pin in run r28.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +248,10 @@ chip's grid feeds the block.
 
 Static IR drop inside the block is held to 3% of the supply on each rail,
 with 10 mW in each SRAM and fed at the met5 strap ends on the west and east
-edges. Run r27 read 0.42% (7.51 mV). The chip's drop up to the block's
+edges. Run r28 read 0.42% (7.52 mV). The chip's drop up to the block's
 edge adds to the block's own, so the chip's limit must be shared between
 the two levels. Power on the sustained workload was 177.1 mW at tt,
-118.4 mW of it in the SRAMs and 30.8 mW in the clock (run r27).
+118.4 mW of it in the SRAMs and 30.8 mW in the clock (run r28).
 
 Estimates
 ---------

@@ -668,8 +668,8 @@ long nets have an inverter pair in place of a clkbuf_16, which is 0.15 to
 are dont_touch through the tree stage's inverter repair, which would copy
 each clkinv_16 beside every load. On run r23's placement the tree has 34
 regions and 378 taps, and gives 3.04 ns at ss on placement parasitics
-(record r25). On the routed, extracted layout of run r27 the tree gave
-3.336 ns at ss.
+(record r25). On the routed, extracted layout of run r28 the tree gave
+3.081 ns at ss (record r28).
 
 After global routing, every register or gate clock pin whose edge is
 slower than 0.18 ns at the slow corner gets a clkbuf_16 beside it, one for

@@ -319,12 +319,36 @@ Area is the standard-cell area without taps.
      - n/a
      - 0 router markers
      - n/a
+   * - r28a
+     - f9a54dd and ``flow/clock_layers.tcl``
+     - global route of r27's tree database alone, then incremental
+       reroutes and diodes on it, and the new step on r27's global route
+       (record r28): the first route keeps every trunk on met3 and met4,
+       the step puts r27's trunk of region 30 back there in 7 s
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - r28
+     - 199c4bb
+     - ``make signoff`` from a clean checkout, recorded (record r28):
+       every check of the layout passed, SIGNOFF FAIL on the two stale
+       rows of ``signoff/pending``; ``clk`` insertion 3.081 ns at ss,
+       port skew 0.388 ns
+     - +0.123 (sign-off, ``func``, ss)
+     - 0
+     - +0.105 in every mode at ff
+     - 0
+     - 0
+     - 692,363
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
 ``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
 ``r16_routed_repair_trials.rst``, ``r17_signoff.rst``, ``r18_routed_repair_full_route.rst``,
-``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``. r01 ran on RTL whose
+``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``, ``r28_signoff.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed
