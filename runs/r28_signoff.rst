@@ -188,4 +188,96 @@ Time
      - about 6 min
      - 7 min (to 15:58:53)
 
-The ECO started beside the sign-off at 14:39.
+The ECO started beside the sign-off at 14:39, and ``make signoff`` ended
+at 17:34:10, 5 h 11 min after its start, with the ECO's own checks.
+
+Sign-off of r28's layout at commit 5e9806a (r28s)
+-------------------------------------------------
+
+``signoff run signoff/cfar.toml -j 7 --record`` ran from a clean clone of
+commit 5e9806a on r28's build, from 15:58:59 to 16:58:47, beside the ECO:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3570 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal r28's (``runs/signoff.csv``). ``make handoff`` and
+``make handoff-readback`` on r28's layout passed 14 of 14 read-back
+checks, with sign-off's slacks in timing (+0.123 ns setup at ss, +0.105 ns
+hold at ff).
+
+The kit-update ECO of r28
+-------------------------
+
+The ECO replaced 5,347 banned cells in place (3,339 ``sdfxtp_1`` among
+them), routed every net again from the guides in its first round, and
+needed two repair rounds:
+
+.. code-block:: text
+
+   route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: 5 0 74 1 0 9 0
+   route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: 0 0 8 0 0 0 0
+   route_eco: slew, capacitance, clock-pin slew, setup, hold, antenna and early port-register misses: 0 0 0 0 0 0 0
+   eco: 147 instances added, 2 removed, 5357 resized
+
+It reached GDS at 16:22:36 (1 h 43 min, against 2 h 17 min in r27), and
+its recorded sign-off at 8 threads then passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3852 s
+   SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.351 ns at ss, hold +0.100 ns at ff, port skew of ``clk``
+0.400 ns in ``func`` at ss, no slew pin over (worst 0.702 ns), clock-pin
+slew 103.3 ps at tt, IR drop 0.39%, power 178.8 mW, 83,087 placed cells.
+The command's ``frozen`` table counts 31 cells added, 2 removed and 5,357
+resized, with ports, pins, pin order, outline and logic unchanged.
+``scripts/eco_changes.tcl`` counts 147 added, since it also counts the
+116 diodes of the ECO's antenna repair, which the command leaves out; the
+other 31 are 21 clkbuf_16 clock repeaters, 6 clkdlybuf4s50_1, 3 buf_6 and
+1 buf_12. Its other counts equal the command's. It fails on the two
+removed cells:
+
+.. code-block:: text
+
+   instances added 147, removed 2, resized 5357
+   macros 9 at the start, 9 at the end, 0 moved, turned, added or removed
+   MISS wire20651 removed
+   MISS wire20652 removed
+   eco_changes: FAIL
+
+Both are buf_1 long-wire buffers of the flow's layout that the ECO's
+repair took out; the same two were removed in r27's ECO. The check stays
+as it is, and the miss stands in ``signoff/pending``. Every other own
+check of the ECO passed: no banned master among 459,991 instances, scan
+shift through the eight chains, the four-state reset check, the sorter
+unit check, hold buffers 0.57%, the floorplan check, and insertion delay
+on sign-off's extraction with the updated rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``clk``
+     - 3.142 ns
+     - 1.795 ns
+     - 1.217 ns
+   * - ``hclk``
+     - 0.926 ns
+     - 0.527 ns
+     - 0.355 ns
+
+``make eco-handoff`` built the ECO's views and then failed on the same
+change count, so ``make eco-handoff-readback`` ran by itself afterwards
+and passed 14 of 14 checks (setup +0.351 ns at ss, hold +0.101 ns at ff
+in timing).
+
+Not done in this run: a whole ``make signoff`` of one commit that ends in
+SIGNOFF PASS on both configurations, ``signoff run --release`` and the
+release.

@@ -343,6 +343,27 @@ Area is the standard-cell area without taps.
      - 0
      - 0
      - 692,363
+   * - r28s
+     - 5e9806a
+     - ``signoff run signoff/cfar.toml --record`` on r28's layout
+       (record r28): SIGNOFF PASS, 29 passed
+     - +0.123 (sign-off, ``func``, ss)
+     - 0
+     - +0.105 in every mode at ff
+     - 0
+     - 0
+     - 692,363
+   * - r28 ECO
+     - 199c4bb
+     - kit-update ECO of r28 with its recorded sign-off (record r28):
+       SIGNOFF PASS on ``signoff/cfar_eco.toml``, 30 passed; the own change
+       count fails on 2 removed buffers
+     - +0.351 (sign-off, ``func``, ss)
+     - 0
+     - +0.100 at ff
+     - 0
+     - 0
+     - 706,739
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,

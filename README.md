@@ -10,7 +10,7 @@ re-tested), and sends the target list on a 64-bit AXI4-Stream. An AHB-Lite
 slave on its own clock sets it up. It is built flat on sky130hd at 82 MHz
 with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![final layout of run r27: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r27.png)
+![final layout of run r28: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r28.png)
 
 The specification is `doc/specification.rst` with `doc/interface.rst`; the
 review findings are in `doc/design_review.rst` and the integration notes in
@@ -18,96 +18,93 @@ review findings are in `doc/design_review.rst` and the integration notes in
 
 ## State
 
-The design is **not signed off**. The RTL is frozen at commit 19885db and
-the outline with it. No version is released.
+The layout of run r28 passes sign-off. Run r28s is
+`signoff run signoff/cfar.toml --record` on that layout from a clean
+checkout of commit 5e9806a (record r28):
 
-Run r27 is `make signoff` from a clean checkout of commit f9a54dd,
-recorded with `--record` (record r27). Its verdict on the flow's layout:
+    SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL cfar (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+Run r28 is `make signoff` from a clean checkout of commit 199c4bb,
+recorded. Every check of the command passed on its layout, and so did
+every own check, insertion delay at three corners included. Its verdict
+was SIGNOFF FAIL only because `signoff/pending` still held rows for slew
+and port skew under which nothing failed any more. Commit 5e9806a removes
+those two rows and changes nothing else that the flow or sign-off reads.
+One whole `make signoff` of a single commit that ends in SIGNOFF PASS has
+not yet run, and no version is released. The RTL is frozen at commit
+19885db and the outline with it.
 
-Every other check passed, DRC, LVS, IR drop and timing in every mode and
-corner among them, and so did every own check on the flow's layout,
-insertion delay included:
-the tree of `clk` built by location gave 3.336 ns at ss on the routed,
-extracted layout, against 4.073 ns in run r23. The two failures:
+The fix of r28 keeps the clock nets above the leaves on met3 and met4. In
+r27 an incremental reroute had put 1,184 um of one trunk on met2, and its 1.01 ns edge failed the slew limit and made the report
+buffer's registers late (port skew 0.528 ns). In r28 that edge is 0.586 ns
+and the port skew of `clk` 0.388 ns at ss (record r28).
 
-- slew: seven pins on five nets over the 1.0 ns limit at ss, worst
-  1.969 ns. Three nets between long-wire buffers below and above a south
-  SRAM were routed round the SRAM rows (up to 2.9 mm of wire for 430 um
-  of pin span), and one trunk of the `clk` tree runs 2.1 mm unbuffered;
-- port skew of `clk`: 0.528 ns against 0.5 at ss, on the report buffer's
-  output registers, which hang below that slow trunk.
+The kit-update ECO of run r28 ran from r28's routed database beside the
+sign-off, to GDS in 1 h 43 min, and its recorded sign-off on the updated
+kit passes:
 
-The repair after detailed routing now buffers long routed signal nets
-that miss their slew limit along their routed path. On r27's routed
-database that cleared the four signal nets (trials r27b and r27c, record r27). The
-same buffers on the clock trunk made its region 0.48 ns later, so clock
-nets are left out, and the trunk's 1.01 ns edge and the port skew stay
-open: the trunks need routing on met3 and met4, which the flow does not
-yet ask of the global router. The new rule has not run in a whole
-`make signoff`, so both failures stay in `signoff/pending`.
+    SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The kit-update ECO ran in r27 beside the sign-off, from r27's routed
-database, to GDS: no banned instance is left, the macros stayed in place,
-and `clk` insertion delay on its layout was 3.461 ns at ss on the repair's
-own extraction with the updated rules. Its repair kept 17 slew misses on
-the same long nets, and its sign-off was stopped for time after two
-minutes, so it has no verdict (record r27).
+No banned instance is left among 459,991, the outline, pins and pin order
+are unchanged, and the nine SRAMs stayed in place. `clk` insertion on the
+ECO layout is 3.142 ns at ss on sign-off's extraction with the updated
+rules. One own check of the ECO fails: `scripts/eco_changes.tcl` finds two
+long-wire buffers of the flow's layout removed by the ECO's repair, which
+its rule does not accept (`signoff/pending`), so `make signoff` of r28
+ended with a failure after 5 h 11 min.
 
-In r27 the flow took 2 h 46 min from start to GDS at 12 threads (routing
-1 h 43 min), and the sign-off of the flow's layout 1 h 12 min beside the
-ECO; the side-by-side phase has not run to its end, so the 5-hour target
-of `make signoff` is not measured.
-
-Figures come from run r27 (commit f9a54dd) unless the row names another
-run. Every figure that rests on the SRAMs' typical-only views is an
-estimate.
+Figures come from run r28 (commit 199c4bb, signed off as r28s at
+5e9806a) unless the row names another run. Every figure that rests on the
+SRAMs' typical-only views is an estimate.
 
 | target (customer requirement) | measured | run, commit | check | state |
 |---|---|---|---|---|
-| core clock 82 MHz, `func`, slow corner | setup slack +0.082 ns | r27, f9a54dd | `signoff run` | met, little room |
-| fabric clock 50 MHz | met in the same run (worst `func` path +0.082 ns over both clocks) | r27, f9a54dd | `signoff run` | met |
-| scan shift and capture at 25 MHz | setup +7.20 ns in both | r27, f9a54dd | `signoff run` | met |
-| hold at the fast corner | +0.103 ns in every mode | r27, f9a54dd | `signoff run` | met |
-| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | r27, f9a54dd | `signoff run` | met |
-| slew and capacitance | 7 pins over the 1.0 ns slew limit at ss (worst 1.969 ns), 2 at tt; no capacitance miss | r27, f9a54dd | `signoff run` | **missed**, pending |
-| clock-pin slew, port skew | clock-pin slew 104.2 ps at tt against 150; port skew of `clk` 0.528 ns against 0.5 at ss | r27, f9a54dd | `signoff run` | **port skew missed**, pending |
-| port buffers | every port has one; each scan output is driven by its own buffer 13.8 to 28.8 um from the pin | r27, f9a54dd | `signoff run` and floorplan check | met |
-| insertion delay at most 3.5 ns on each clock | `clk` 3.336 ns at ss (1.936 tt, 1.314 ff); `hclk` 0.901 ns at ss (0.514 tt, 0.347 ff) | r27, f9a54dd | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
-| hold buffers under 8% of cell area | 0.61% (411 cells) | r27, f9a54dd | `scripts/hold_buffers.tcl` | met |
-| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um | r27, f9a54dd | floorplan check and `goals` | met and fixed |
-| map west, detections east, AHB-Lite and scan south | every pin on its edge | r27, f9a54dd | floorplan check | met |
-| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | r27, f9a54dd | `signoff run` | met |
-| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.51 mV), fed at the met5 strap ends on the west and east edges | r27, f9a54dd | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
-| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | r27, f9a54dd | `signoff run` | met |
-| antenna | no net over | r27, f9a54dd | `signoff run` | met |
-| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 82,937 placed with buffers, diodes, taps and cloned clock gates | r27, f9a54dd | `signoff run` | **over the plan**, see the specification (Size and lane count) |
-| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | r27, f9a54dd | bench run `workload` | met |
-| power | 177.1 mW on the workload at tt, 118.4 mW of it in the SRAMs and 30.8 mW in the clock | r27, f9a54dd | `signoff run` | estimate |
-| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | r27, f9a54dd | `signoff run` | pass |
-| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | r27, f9a54dd | `make scan-shift` | met |
-| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | r27, f9a54dd | `signoff run` | pass |
-| kit-update ECO: no banned instance | none of 38 banned masters among 460,017 instances (5,361 replaced) | r27, f9a54dd | `scripts/banned_cells.tcl` | met on r27's routed database |
-| kit-update ECO: full sign-off at the updated RC | r27's ECO: not run to a verdict (stopped for time); its repair left 17 slew misses (worst 2.20 ns). r19 (r15's database): SIGNOFF FAIL, 28 passed | r27, f9a54dd; r19 | `signoff run signoff/cfar_eco.toml` | **open** |
-| kit-update ECO: instances added, removed, resized; macro placement kept | 211 added, 2 removed, 5,372 resized; 9 of 9 SRAMs in place; 5 changes outside the check's classes (3 buffers swapped for clock buffers, 2 long-wire buffers removed by the repair) | r27, f9a54dd | `scripts/eco_changes.tcl` | counted; the check fails on those 5 |
-| `clk` insertion delay on the ECO layout | 3.461 ns at ss on the repair's extraction with the updated rules; sign-off's extraction not run | r27, f9a54dd | `scripts/insertion_delay.tcl` | met on that extraction, pending |
-| sign-off (`make signoff`, whole, recorded) | SIGNOFF FAIL on slew and port skew | r27, f9a54dd | `make signoff` | **open** |
+| core clock 82 MHz, `func`, slow corner | setup slack +0.123 ns | r28, 199c4bb | `signoff run` | met, little room |
+| fabric clock 50 MHz | met in the same run (worst `func` path +0.123 ns over both clocks) | r28, 199c4bb | `signoff run` | met |
+| scan shift and capture at 25 MHz | setup +7.19 ns in both | r28, 199c4bb | `signoff run` | met |
+| hold at the fast corner | +0.105 ns in every mode | r28, 199c4bb | `signoff run` | met |
+| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | r28, 199c4bb | `signoff run` | met |
+| slew and capacitance | no pin over; worst slew 0.787 ns at ss against 1.0 | r28, 199c4bb | `signoff run` | met |
+| clock-pin slew, port skew | clock-pin slew 103.7 ps at tt against 150; port skew of `clk` 0.388 ns against 0.5 at ss | r28, 199c4bb | `signoff run` | met |
+| port buffers | every port has one; each scan output is driven by its own buffer 13.8 to 28.9 um from the pin | r28, 199c4bb | `signoff run` and floorplan check | met |
+| insertion delay at most 3.5 ns on each clock | `clk` 3.081 ns at ss (1.763 tt, 1.198 ff); `hclk` 0.902 ns at ss (0.515 tt, 0.347 ff) | r28, 199c4bb | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| hold buffers under 8% of cell area | 0.59% | r28, 199c4bb | `scripts/hold_buffers.tcl` | met |
+| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um | r28, 199c4bb | floorplan check and `goals` | met and fixed |
+| map west, detections east, AHB-Lite and scan south | every pin on its edge | r28, 199c4bb | floorplan check | met |
+| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | r28, 199c4bb | `signoff run` | met |
+| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.52 mV), fed at the met5 strap ends on the west and east edges | r28, 199c4bb | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
+| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | r28, 199c4bb | `signoff run` | met |
+| antenna | no net over | r28, 199c4bb | `signoff run` | met |
+| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 82,942 placed with buffers, diodes, taps and cloned clock gates | r28, 199c4bb | `signoff run` | **over the plan**, see the specification (Size and lane count) |
+| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | r28, 199c4bb | bench run `workload` | met |
+| power | 177.1 mW on the workload at tt, 118.4 mW of it in the SRAMs and 30.8 mW in the clock | r28, 199c4bb | `signoff run` | estimate |
+| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | r28, 199c4bb | `signoff run` | pass |
+| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | r28, 199c4bb | `make scan-shift` | met |
+| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | r28, 199c4bb | `signoff run` | pass |
+| sign-off of the layout | SIGNOFF PASS, 29 passed | r28s, 5e9806a (layout of r28) | `signoff run signoff/cfar.toml --record` | **met** |
+| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, timing as sign-off's | r28, 199c4bb | `make handoff handoff-readback` | met |
+| kit-update ECO: no banned instance | none of 38 banned masters among 459,991 instances (5,347 replaced) | r28, 199c4bb | `scripts/banned_cells.tcl` | met |
+| kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.351 ns, hold +0.100 ns | r28, 199c4bb | `signoff run signoff/cfar_eco.toml --record` | met |
+| kit-update ECO: instances added, removed, resized; macro placement kept | 147 added (116 diodes and 31 cells, against the command's 31), 2 removed, 5,357 resized, as the command counts; 9 of 9 SRAMs in place | r28, 199c4bb | `scripts/eco_changes.tcl` and sign-off's `frozen` | counted; the own check fails on the 2 removed buffers, pending |
+| `clk` insertion delay on the ECO layout | 3.142 / 1.795 / 1.217 ns at ss / tt / ff; `hclk` 0.926 / 0.527 / 0.355 ns | r28, 199c4bb | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| ECO hand-off views | 14 of 14 read-back checks pass | r28, 199c4bb | `make eco-handoff eco-handoff-readback` | met |
+| `make signoff` within 5 hours | 5 h 11 min from start to the end of the ECO's checks: flow to GDS 2 h 23 min at 12 threads, then the sign-off (1 h 06 min at 7) beside the ECO (1 h 43 min to GDS at 8) and its sign-off | r28, 199c4bb | `make signoff` | **missed** by 11 min |
 
 Open items, in the order they will be taken:
 
-- the trunks of the `clk` tree routed on met3 and met4, for the slew of
-  region 30's trunk and the port skew;
-- `make signoff` from a clean checkout of the head, with the repair of long
-  routed nets, recorded for both configurations, to the end of the ECO's
-  sign-off;
-- the kit-update ECO of that run, its hand-off views and the release.
+- the ECO's repair without buffer removal, so that every change of the ECO
+  is one that `scripts/eco_changes.tcl` accepts;
+- `make signoff` within 5 hours: r28 took 5 h 11 min, most of it in
+  detailed routing and in the ECO beside the sign-off;
+- one whole `make signoff` of the release commit to SIGNOFF PASS on both
+  configurations with every own check passing, `signoff run --release` on
+  both, the release note and the tag.
 
 Known weaknesses:
 
-- Setup slack at ss in `func` is +0.082 ns in r27, against +0.491 in r23.
+- Setup slack at ss in `func` is +0.123 ns in r28, against +0.491 in r23.
 - Four mutants survive over the two draws of the mutant check. Sign-off's
-  draw in r27 caught all of its general mutants and 19 of 20 in control
+  draw in r28 caught all of its general mutants and 19 of 20 in control
   logic (the survivor is the first below), and the draw of `--seed 2` at
   commit 7043f87 caught 29 of 30 and 18 of 20. No input sequence within
   the specification tells the first three survivors apart at the ports:
@@ -128,18 +125,22 @@ Known weaknesses:
     valid window is in it is checked by the unit testbench `sorter_tb`
     (`make sorter-check`, in CI), which fails on this mutant, but the
     mutant check runs only the top-level bench.
-- `scripts/eco_changes.tcl` fails on r27's ECO on five moves of the
-  repair (three buffers swapped for clock buffers, two long-wire buffers
-  removed), which it does not class as resizes or additions.
+- `scripts/eco_changes.tcl` fails on r28's ECO: its repair removed two
+  long-wire buffers of the flow's layout, which the check does not class
+  as a size, an addition or a replacement.
 - Cloning the clock gates added about 1,400 gates, and the tree above the
   gates no longer stops when they close: power on the workload was
-  164.7 mW in r17 and 177.1 mW in r27.
+  164.7 mW in r17 and 177.1 mW in r28.
 - Global routing needs up to 42 iterations to clear the overflow at the
   SRAM edge pins (trial r27a), and it then sends some nets round the SRAM
-  rows; the repair after detailed routing now buffers them, but global
-  routing itself does not avoid the detours.
-- The trunks of the `clk` tree are routed with double width and spacing
-  but without a layer range, and one ran 1,156 um on met2 in r27.
+  rows; the repair after detailed routing buffers them along their routed
+  path (14 buffers in r28), but global routing itself does not avoid the
+  detours.
+- The clock nets above the leaves are held on met3 and met4 by moving each
+  driver three routing cells and back with an incremental route, because
+  the diode repair's reroutes can leave that layer range. One region net
+  with two diodes (`clk_region_16_out`) keeps 285 um of met2 after it
+  (record r28); its slowest pin edge is 0.128 ns at ss.
 - The database does not keep the detailed router's narrowed wire ends at
   the pins of the clock trunk nets, whose rule doubles the spacing, so every
   incremental route after the repair removes and routes those nets again
