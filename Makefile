@@ -162,13 +162,16 @@ define run_steps
 	test -z "$$failed"
 endef
 
-# The flow runs alone up to routing. Then the last flow stages with the sign-off of the flow's layout,
-# and the ECO from the routed database with its sign-off, run side by side at thread counts that
-# together fit the 15 cores. The ECO runs whatever the verdict on the flow's layout, and its change
-# count, which reads both final layouts, comes last.
+# The flow runs alone up to routing. Then the last flow stages with the sign-off of the flow's layout
+# and its own checks (5 threads) run beside the ECO from the routed database (10), which is the longer
+# of the two. Once both have ended, the ECO's sign-off (13) runs beside the ECO's checks that read
+# only its layout (2: the scan-shift compile takes two), and the insertion-delay checks, which read
+# the sign-off's extraction, come last. Each count is pinned so that runs repeat; together they fit
+# the 15 cores. The ECO runs whatever the verdict on the flow's layout.
 FLOW_THREADS = 12
-BASE_THREADS = 7
-ECO_THREADS = 8
+BASE_THREADS = 5
+ECO_THREADS = 10
+ECO_SIGNOFF_THREADS = 13
 SIGNOFF_LOG_DIR = build/signoff-logs
 
 signoff: export PARASITICS = extracted
@@ -181,8 +184,13 @@ signoff:
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	tail -n 2 $(SIGNOFF_LOG_DIR)/base.log $(SIGNOFF_LOG_DIR)/eco.log; \
-	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_LOG_DIR)/eco-own-checks.log 2>&1 || status=1; \
-	tail -n 2 $(SIGNOFF_LOG_DIR)/eco-own-checks.log; \
+	$(MAKE) --no-print-directory eco-signoff-command NUM_CORES=$(ECO_SIGNOFF_THREADS) > $(SIGNOFF_LOG_DIR)/eco-signoff.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory eco-layout-checks > $(SIGNOFF_LOG_DIR)/eco-layout-checks.log 2>&1 & checks=$$!; \
+	wait $$command || status=1; \
+	wait $$checks || status=1; \
+	tail -n 1 $(SIGNOFF_LOG_DIR)/eco-signoff.log; \
+	$(MAKE) --no-print-directory eco-extracted-checks > $(SIGNOFF_LOG_DIR)/eco-extracted-checks.log 2>&1 || status=1; \
+	tail -n 2 $(SIGNOFF_LOG_DIR)/eco-layout-checks.log $(SIGNOFF_LOG_DIR)/eco-extracted-checks.log; \
 	exit $$status
 
 signoff-base: export PARASITICS = extracted
@@ -191,7 +199,7 @@ signoff-base:
 
 signoff-eco: export PARASITICS = extracted
 signoff-eco:
-	$(call run_steps,eco eco-signoff-command)
+	$(call run_steps,eco)
 
 own-checks:
 	$(call run_steps,$(OWN_CHECKS))
@@ -301,7 +309,7 @@ ORFS_ECO = $(call orfs_in,$(ECO_DIR)) \
 ECO_SETTINGS = DATABASE=$(ECO_RESULTS_DIR)/6_final.odb SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_X_DIR=$(ECO_DIR)/reset_x \
 	SPEF_DIR=build/signoff/cfar_eco/parasitics SIGNOFF_DATABASE=build/signoff/cfar_eco/layout/final.odb
 
-.PHONY: kit-update eco eco-signoff-command eco-own-checks banned-cells eco-changes eco-handoff
+.PHONY: kit-update eco eco-signoff-command eco-own-checks eco-layout-checks eco-extracted-checks banned-cells eco-changes eco-handoff
 
 KIT_UPDATE_VIEWS = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt \
 	sky130_fd_sc_hd__ss_100C_1v60.lib sky130_fd_sc_hd__tt_025C_1v80.lib sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -338,8 +346,18 @@ banned-cells: $(KIT_UPDATE_DIR)/banned_cells.txt
 eco-changes:
 	START=$(RESULTS_DIR)/6_final.odb FINAL=$(ECO_RESULTS_DIR)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl
 
+# The insertion-delay checks read the ECO sign-off's extraction; the others read the ECO's layout.
+ECO_EXTRACTED_CHECKS = $(addprefix eco-insertion-delay-,$(SIGNOFF_CORNERS))
+ECO_LAYOUT_CHECKS = banned-cells eco-changes $(filter-out $(ECO_EXTRACTED_CHECKS),$(addprefix eco-,$(OWN_CHECKS)))
+
 eco-own-checks:
-	$(call run_steps,banned-cells eco-changes $(addprefix eco-,$(OWN_CHECKS)))
+	$(call run_steps,$(ECO_LAYOUT_CHECKS) $(ECO_EXTRACTED_CHECKS))
+
+eco-layout-checks:
+	$(call run_steps,$(ECO_LAYOUT_CHECKS))
+
+eco-extracted-checks:
+	$(call run_steps,$(ECO_EXTRACTED_CHECKS))
 
 eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_SETTINGS)

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_replaced.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set ::repair_keep_buffers 1
 source flow/route_repair.tcl
 set block [ord::get_db_block]
 

@@ -496,6 +496,9 @@ proc route_nets {full {cells {}} {nets {}}} {
     }
 }
 
+# The kit-update ECO sets this, so that its repair removes no buffer of the start.
+if {![info exists ::repair_keep_buffers]} { set ::repair_keep_buffers 0 }
+
 # Cells named in replaced were changed before the round and are legalized with the new ones.
 proc repair_round {round {replaced {}}} {
     set block [ord::get_db_block]
@@ -512,7 +515,13 @@ proc repair_round {round {replaced {}}} {
     delay_early_port_registers port_clock_delay_$round
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_hold_with_reset_removal 0.1
-    repair_timing -setup -setup_margin 0.0 -verbose
+    # The kit-update ECO keeps every cell of the layout that it starts from: its setup repair
+    # removed two long-wire buffers of the flow's layout in runs r27 and r28.
+    if {$::repair_keep_buffers} {
+        repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+    } else {
+        repair_timing -setup -setup_margin 0.0 -verbose
+    }
 
     # Cells that the repair left alone are locked, so that only new and resized cells move.
     set unchanged {}
