@@ -783,8 +783,14 @@ routing step on parasitics extracted with the updated rules. The first
 round's extraction reads the database before the replacement, because the
 old wires touch pins of the larger cells. That round legalizes the
 replaced cells and the router's diodes with every other cell locked and
-routes every net again from the guides. The flow's fill and GDS stages
-then run with the updated views in ``build/cfar_eco``.
+routes every net again from the guides. The ECO's repair keeps every
+cell of the start and sizes a cell only within its footprint, the cell
+family of the Liberty: ``repair_timing -skip_buffer_removal
+-match_cell_footprint`` and ``repair_design -match_cell_footprint``. In
+runs r27 and r28 its setup repair had removed two long-wire buffers of the
+flow's layout, and in run r29, with removal off, it swapped two of them
+from buf_1 to clkbuf_2. The flow's fill and GDS stages then run with the
+updated views in ``build/cfar_eco``.
 
 ``signoff/cfar_eco.toml`` signs the ECO off with the same limits, the
 updated Liberty, LEF and extraction rules, and the signed-off layout as the

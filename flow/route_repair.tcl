@@ -496,7 +496,8 @@ proc route_nets {full {cells {}} {nets {}}} {
     }
 }
 
-# The kit-update ECO sets this, so that its repair removes no buffer of the start.
+# The kit-update ECO sets this, so that its repair keeps every cell of the start and sizes a
+# cell only within its footprint.
 if {![info exists ::repair_keep_buffers]} { set ::repair_keep_buffers 0 }
 
 # Cells named in replaced were changed before the round and are legalized with the new ones.
@@ -513,12 +514,14 @@ proc repair_round {round {replaced {}}} {
     buffer_long_routed_nets $round
     insert_clock_repeaters clk_eco_repeater_$round
     delay_early_port_registers port_clock_delay_$round
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    # The kit-update ECO keeps every cell of the layout that it starts from and sizes a cell only
+    # within its footprint: its setup repair removed two long-wire buffers of the flow's layout in
+    # runs r27 and r28, and in r29, with removal off, swapped two buf_1 for clkbuf_2.
+    set eco_options [expr {$::repair_keep_buffers ? {-match_cell_footprint} : {}}]
+    repair_design -slew_margin 20 -cap_margin 20 {*}$eco_options -verbose
     repair_hold_with_reset_removal 0.1
-    # The kit-update ECO keeps every cell of the layout that it starts from: its setup repair
-    # removed two long-wire buffers of the flow's layout in runs r27 and r28.
     if {$::repair_keep_buffers} {
-        repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+        repair_timing -setup -setup_margin 0.0 -skip_buffer_removal {*}$eco_options -verbose
     } else {
         repair_timing -setup -setup_margin 0.0 -verbose
     }
