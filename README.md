@@ -179,11 +179,11 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 and the sky130A PDK in
 | `make bench` | lock, design and testbench checks |
 | `make sorter-check` | the sorter unit testbench against the model's windows in `tests/cases/sorter`, held outputs included |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, in `build/cfar` |
-| `make signoff` | the flow to GDS, `signoff run signoff/cfar.toml --record` whole, every own check, then the ECO, its sign-off and its own checks; fails where any fails |
+| `make signoff` | the flow to route at 12 threads; then the flow's last stages, `signoff run signoff/cfar.toml --record` whole and every own check (5 threads) beside the ECO to GDS (10); then the ECO's recorded sign-off (13) beside its own checks on its layout (2), and last the ECO's insertion-delay checks on that sign-off's extraction; logs in `build/signoff-logs`; fails where any fails |
 | `make own-checks` | scan shift, four-state reset, sorter unit, insertion delay at three corners, hold-buffer share and floorplan check on the final layout |
 | `make kit-update` | the views of the kit update in `build/kit_update`: banned cell list, Liberty and cell LEF without them, the banned cells' own Liberty for the frozen start, technology LEF, layer RC and extraction rules with met1 to met3 capacitance times 1.12 |
 | `make eco` | the kit-update ECO from the flow's routed database, to GDS in `build/cfar_eco` |
-| `make eco-signoff-command`, `make eco-own-checks`, `make eco-handoff` | sign-off of the ECO with `signoff/cfar_eco.toml`, the own checks on it with the count of banned instances, and its hand-off views with the change count |
+| `make eco-signoff-command`, `make eco-own-checks`, `make eco-handoff` | sign-off of the ECO with `signoff/cfar_eco.toml`, the own checks on it with the count of banned instances and the change count (`eco-layout-checks` and `eco-extracted-checks` are its two parts), and its hand-off views with the change count |
 | `make route-repair` | the repair after detailed routing again, from the routed database before it (`5_2_route_drt.odb`), into `5_2_route_repaired.odb` |
 | `make handoff` | the hand-off views of the final layout in `build/cfar/handoff`: GDS, abstract LEF, Liberty and SPEF at the three sign-off corners, the netlist with and without supplies, and the SDC of each mode |
 | `make handoff-readback`, `make eco-handoff-readback` | reads each hand-off view back as chip integration would: the abstract and Liberty in a small test top, the netlist with SPEF and SDC in timing at every corner and mode, the netlist with supplies, and the GDS against the LEF (record r24) |
