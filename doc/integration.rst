@@ -7,7 +7,9 @@ the range-Doppler processor (west) and the tracking DSP (east), with its
 register port, clocks, resets and scan ports facing the fabric to the
 south. Its ports and their behaviour are specified in the interface
 document. Figures below come from run r28 (commit 199c4bb, signed off as
-run r28s), unless another run is named.
+run r28s), unless another run is named. Run r29 (commit 85bd669) gave the
+same layout with the same sign-off figures, and its hand-off views read
+back 14 of 14.
 
 Views
 -----
