@@ -7,9 +7,9 @@ the range-Doppler processor (west) and the tracking DSP (east), with its
 register port, clocks, resets and scan ports facing the fabric to the
 south. Its ports and their behaviour are specified in the interface
 document. Figures below come from run r28 (commit 199c4bb, signed off as
-run r28s), unless another run is named. Run r29 (commit 85bd669) gave the
-same layout with the same sign-off figures, and its hand-off views read
-back 14 of 14.
+run r28s), unless another run is named. Runs r29 (commit 85bd669) and
+r30 (commit 44c66c8, version 1.0) gave the same layout with the same
+sign-off figures, and the hand-off views of each read back 14 of 14.
 
 Views
 -----
@@ -109,6 +109,12 @@ without derate and with an ideal edge at the port: ``clk`` from 1.777 to
 ``hclk`` from 0.622 to 0.643, 0.357 to 0.373 and 0.243 to 0.257 ns. The chip's clock tree must
 deliver the neighbours' clocks with the block's insertion delay, because
 the port budgets count from the block's registers.
+
+On the kit-update ECO's layout of run r30, with the updated extraction
+rules, the insertion delay is 3.148 / 1.800 / 1.221 ns for ``clk`` and
+0.924 / 0.527 / 0.354 ns for ``hclk`` at ss / tt / ff, and the port skew
+of ``clk`` 0.436 ns at ss. A chip built with the updated kit balances
+against these figures.
 
 Port budgets
 ------------

@@ -387,12 +387,37 @@ Area is the standard-cell area without taps.
      - 0
      - 0
      - 706,802
+   * - r30
+     - 44c66c8
+     - ``make signoff`` of the release candidate, recorded (record r30):
+       r28's layout again, SIGNOFF PASS on ``signoff/cfar.toml`` (29
+       passed) with every own check passing; ``make signoff`` passed every
+       step in 4 h 14 min 30 s; then ``signoff run --release``: SIGNOFF
+       PASS, 30 passed
+     - +0.123 (sign-off, ``func``, ss)
+     - 0
+     - +0.105 in every mode at ff
+     - 0
+     - 0
+     - 692,363
+   * - r30 ECO
+     - 44c66c8
+     - kit-update ECO of r30, sizing only within each cell's footprint,
+       with its recorded sign-off (record r30): SIGNOFF PASS on
+       ``signoff/cfar_eco.toml``, 30 passed, and every own check passing,
+       the change count included
+     - +0.127 (sign-off, ``func``, ss)
+     - 0
+     - +0.101 at ff
+     - 0
+     - 0
+     - 706,802
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
 ``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
 ``r16_routed_repair_trials.rst``, ``r17_signoff.rst``, ``r18_routed_repair_full_route.rst``,
-``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``, ``r28_signoff.rst``, ``r29_signoff.rst``. r01 ran on RTL whose
+``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``, ``r28_signoff.rst``, ``r29_signoff.rst``, ``r30_signoff.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed

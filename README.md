@@ -10,97 +10,89 @@ re-tested), and sends the target list on a 64-bit AXI4-Stream. An AHB-Lite
 slave on its own clock sets it up. It is built flat on sky130hd at 82 MHz
 with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![final layout of runs r28 and r29, which are the same layout: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r28.png)
+![final layout of runs r28, r29 and r30, which are the same layout: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r28.png)
 
 The specification is `doc/specification.rst` with `doc/interface.rst`; the
-review findings are in `doc/design_review.rst` and the integration notes in
-`doc/integration.rst`.
+review findings are in `doc/design_review.rst`, the integration notes in
+`doc/integration.rst` and the release note in `doc/release_1.0.rst`.
 
 ## State
 
-Run r29 is `make signoff` from a clean checkout of commit 85bd669,
-recorded, in 4 h 50 min 41 s. It gave the same flow layout as run r28, and
-its sign-off passes:
+Version 1.0 is the commit tagged `v1.0`. Its figures come from run r30,
+`make signoff` from a clean checkout of commit 44c66c8, recorded, which
+passed every step in 4 h 14 min 30 s; the commits from 44c66c8 to the tag
+change only this README, `doc/` and `runs/`. The block is signed off on
+both configurations:
 
     SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-Every own check of that layout passed, insertion delay of both clocks at
-three corners included. The kit-update ECO of the same run, from that
-layout's routed database, also passes its recorded sign-off on the
-updated kit:
-
     SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-No banned instance is left among 460,006, the outline, pins and pin order
-are unchanged, and the nine SRAMs stayed in place. `clk` insertion on the
-ECO layout is 3.148 ns at ss on sign-off's extraction with the updated
-rules. One own check of the ECO fails, so `make signoff` of r29 ended
-with a failure: `scripts/eco_changes.tcl` finds two long-wire buffers of
-the flow's layout that the ECO's setup repair sized from buf_1 to
-clkbuf_2, another cell family, which its rule does not accept
-(`signoff/pending`). r28's ECO had removed the same buffers; r29's ECO ran
-with buffer removal off. Commit 81f2d1a restricts the ECO's sizing to each
-cell's footprint; a trial on the same start repaired the setup miss by one
-resize within the footprint, but no whole run of it has been made. No
-version is released yet. The RTL is frozen at commit 19885db and the
-outline with it.
+and every own check passed on both layouts, insertion delay of both
+clocks at three corners included. After the recorded runs,
+`signoff run --release` gave
+
+    SIGNOFF PASS cfar: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfar_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit-update ECO, from the flow's routed database, leaves no banned
+instance among 460,011, keeps the outline, pins, pin order and the nine
+SRAMs in place, and sizes cells only within their footprint: 159
+instances added (126 of them diodes), none removed, 5,357 resized. `clk`
+insertion on the ECO layout is 3.148 ns at ss on sign-off's extraction
+with the updated rules. `signoff/pending` is empty. The RTL is frozen at
+commit 19885db and the outline with it.
 
 The flow's layout keeps the clock nets above the leaves on met3 and met4
 (since r28). In r27 an incremental reroute had put 1,184 um of one trunk
 on met2, and its 1.01 ns edge failed the slew limit and made the report
-buffer's registers late (port skew 0.528 ns). In r28 and r29 that edge is
+buffer's registers late (port skew 0.528 ns). Since r28 that edge is
 0.586 ns and the port skew of `clk` 0.388 ns at ss (record r28).
 
-Figures come from run r29 (commit 85bd669), whose flow layout equals that
-of run r28 (commit 199c4bb), unless the row names another run. Every
-figure that rests on the SRAMs' typical-only views is an estimate.
+Figures come from run r30 (commit 44c66c8), whose flow layout equals that
+of runs r28 and r29, unless the row names another run. Every figure that
+rests on the SRAMs' typical-only views is an estimate.
 
 | target (customer requirement) | measured | run, commit | check | state |
 |---|---|---|---|---|
-| core clock 82 MHz, `func`, slow corner | setup slack +0.123 ns | r29, 85bd669 | `signoff run` | met, little room |
-| fabric clock 50 MHz | met in the same run (worst `func` path +0.123 ns over both clocks) | r29, 85bd669 | `signoff run` | met |
-| scan shift and capture at 25 MHz | setup +7.19 ns in both | r29, 85bd669 | `signoff run` | met |
-| hold at the fast corner | +0.105 ns in every mode | r29, 85bd669 | `signoff run` | met |
-| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | r29, 85bd669 | `signoff run` | met |
-| slew and capacitance | no pin over; worst slew 0.787 ns at ss against 1.0 | r29, 85bd669 | `signoff run` | met |
-| clock-pin slew, port skew | clock-pin slew 103.7 ps at tt against 150; port skew of `clk` 0.388 ns against 0.5 at ss | r29, 85bd669 | `signoff run` | met |
-| port buffers | every port has one; each scan output is driven by its own buffer 13.8 to 28.9 um from the pin | r29, 85bd669 | `signoff run` and floorplan check | met |
-| insertion delay at most 3.5 ns on each clock | `clk` 3.081 ns at ss (1.763 tt, 1.198 ff); `hclk` 0.902 ns at ss (0.515 tt, 0.347 ff) | r29, 85bd669 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
-| hold buffers under 8% of cell area | 0.59% | r29, 85bd669 | `scripts/hold_buffers.tcl` | met |
-| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um | r29, 85bd669 | floorplan check and `goals` | met and fixed |
-| map west, detections east, AHB-Lite and scan south | every pin on its edge | r29, 85bd669 | floorplan check | met |
-| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | r29, 85bd669 | `signoff run` | met |
-| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.52 mV), fed at the met5 strap ends on the west and east edges | r29, 85bd669 | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
-| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | r29, 85bd669 | `signoff run` | met |
-| antenna | no net over | r29, 85bd669 | `signoff run` | met |
-| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 82,942 placed with buffers, diodes, taps and cloned clock gates | r29, 85bd669 | `signoff run` | **over the plan**, see the specification (Size and lane count) |
-| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | r29, 85bd669 | bench run `workload` | met |
-| power | 177.1 mW on the workload at tt, 118.4 mW of it in the SRAMs and 30.8 mW in the clock | r29, 85bd669 | `signoff run` | estimate |
-| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | r29, 85bd669 | `signoff run` | pass |
-| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | r29, 85bd669 | `make scan-shift` | met |
-| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | r29, 85bd669 | `signoff run` | pass |
-| sign-off of the layout | SIGNOFF PASS, 29 passed | r29, 85bd669 | `signoff run signoff/cfar.toml --record` within `make signoff` | **met** |
-| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, timing as sign-off's | r29, 85bd669 | `make handoff handoff-readback` | met |
-| kit-update ECO: no banned instance | none of 38 banned masters among 460,006 instances (5,347 replaced) | r29, 85bd669 | `scripts/banned_cells.tcl` | met |
-| kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.058 ns, hold +0.101 ns | r29, 85bd669 | `signoff run signoff/cfar_eco.toml --record` | met |
-| kit-update ECO: instances added, removed, resized; macro placement kept | 159 added (126 diodes and 33 cells, against the command's 33), 0 removed, 5,357 resized, as the command counts; 9 of 9 SRAMs in place | r29, 85bd669 | `scripts/eco_changes.tcl` and sign-off's `frozen` | counted; the own check fails on 2 buffers sized into another family, pending |
-| `clk` insertion delay on the ECO layout | 3.148 / 1.799 / 1.221 ns at ss / tt / ff; `hclk` 0.924 / 0.527 / 0.354 ns | r29, 85bd669 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
-| ECO hand-off views | 14 of 14 read-back checks pass | r28, 199c4bb (not run on r29's ECO) | `make eco-handoff eco-handoff-readback` | met |
-| `make signoff` within 5 hours | 4 h 50 min 41 s from start to the end of the ECO's checks: flow to the routed database 2 h 21 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 09 min at 5) beside the ECO to GDS (1 h 25 min at 10), then the ECO's sign-off (1 h 01 min at 13) | r29, 85bd669 | `make signoff` | met (r28: 5 h 11 min) |
+| core clock 82 MHz, `func`, slow corner | setup slack +0.123 ns | r30, 44c66c8 | `signoff run` | met, little room |
+| fabric clock 50 MHz | met in the same run (worst `func` path +0.123 ns over both clocks) | r30, 44c66c8 | `signoff run` | met |
+| scan shift and capture at 25 MHz | setup +7.19 ns in both | r30, 44c66c8 | `signoff run` | met |
+| hold at the fast corner | +0.105 ns in every mode | r30, 44c66c8 | `signoff run` | met |
+| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | r30, 44c66c8 | `signoff run` | met |
+| slew and capacitance | no pin over; worst slew 0.787 ns at ss against 1.0 | r30, 44c66c8 | `signoff run` | met |
+| clock-pin slew, port skew | clock-pin slew 103.7 ps at tt against 150; port skew of `clk` 0.388 ns against 0.5 at ss | r30, 44c66c8 | `signoff run` | met |
+| port buffers | every port has one; each scan output is driven by its own buffer 13.8 to 28.9 um from the pin | r30, 44c66c8 | `signoff run` and floorplan check | met |
+| insertion delay at most 3.5 ns on each clock | `clk` 3.081 ns at ss (1.763 tt, 1.198 ff); `hclk` 0.902 ns at ss (0.515 tt, 0.347 ff) | r30, 44c66c8 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| hold buffers under 8% of cell area | 0.59% | r30, 44c66c8 | `scripts/hold_buffers.tcl` | met |
+| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um | r30, 44c66c8 | floorplan check and `goals` | met and fixed |
+| map west, detections east, AHB-Lite and scan south | every pin on its edge | r30, 44c66c8 | floorplan check | met |
+| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | r30, 44c66c8 | `signoff run` | met |
+| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.52 mV), fed at the met5 strap ends on the west and east edges | r30, 44c66c8 | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
+| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | r30, 44c66c8 | `signoff run` | met |
+| antenna | no net over | r30, 44c66c8 | `signoff run` | met |
+| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 82,942 placed with buffers, diodes, taps and cloned clock gates | r30, 44c66c8 | `signoff run` | **over the plan**, see the specification (Size and lane count) |
+| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | r30, 44c66c8 | bench run `workload` | met |
+| power | 177.1 mW on the workload at tt, 118.4 mW of it in the SRAMs and 30.8 mW in the clock | r30, 44c66c8 | `signoff run` | estimate |
+| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | r30, 44c66c8 | `signoff run` | pass |
+| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | r30, 44c66c8 | `make scan-shift` | met |
+| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | r30, 44c66c8 | `signoff run` | pass |
+| sign-off of the layout | SIGNOFF PASS, 29 passed | r30, 44c66c8 | `signoff run signoff/cfar.toml --record` within `make signoff` | **met** |
+| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, timing as sign-off's | r30, 44c66c8 | `make handoff handoff-readback` | met |
+| kit-update ECO: no banned instance | none of 38 banned masters among 460,011 instances (5,347 replaced) | r30, 44c66c8 | `scripts/banned_cells.tcl` | met |
+| kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.127 ns, hold +0.101 ns, port skew of `clk` 0.436 ns | r30, 44c66c8 | `signoff run signoff/cfar_eco.toml --record` | met |
+| kit-update ECO: instances added, removed, resized; macro placement kept | 159 added (126 diodes and 33 cells, against the command's 33), 0 removed, 5,357 resized, as the command counts, every size within the cell's footprint; 9 of 9 SRAMs in place | r30, 44c66c8 | `scripts/eco_changes.tcl` and sign-off's `frozen` | met |
+| `clk` insertion delay on the ECO layout | 3.148 / 1.800 / 1.221 ns at ss / tt / ff; `hclk` 0.924 / 0.527 / 0.354 ns | r30, 44c66c8 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| ECO hand-off views | the same views and the change count; 14 of 14 read-back checks pass, setup +0.127 ns in timing at ss as in sign-off | r30, 44c66c8 (after `make signoff`, 19 min) | `make eco-handoff eco-handoff-readback` | met |
+| `make signoff` within 5 hours | 4 h 14 min 30 s from start to the end of the ECO's checks: flow to the routed database 1 h 59 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 02 min at 5) beside the ECO to GDS (1 h 15 min at 10), then the ECO's sign-off (58 min at 13) | r30, 44c66c8 | `make signoff` | met (r29: 4 h 51 min with the same work) |
+| release bars on both configurations | `cfar`: SIGNOFF PASS, 30 passed; `cfar_eco`: SIGNOFF PASS, 31 passed; no open item, figures within 2% of the record | r30, 44c66c8 | `signoff run --release` | met |
 
-Open items, in the order they will be taken:
-
-- one whole `make signoff` of commit 81f2d1a or later, whose ECO sizes
-  only within a cell's footprint, to SIGNOFF PASS on both configurations
-  with every own check passing, the change count included; that commit is
-  then version 1.0;
-- `signoff run --release` on both configurations after it, the release
-  note and the tag.
+Open items: none is left in `signoff/pending`.
 
 Known weaknesses:
 
-- Setup slack at ss in `func` is +0.123 ns on the flow's layout (r28,
-  r29), against +0.491 in r23, and +0.058 ns on r29's ECO layout.
+- Setup slack at ss in `func` is +0.123 ns on the flow's layout (r28 to
+  r30), against +0.491 in r23, and +0.127 ns on r30's ECO layout (+0.058
+  in r29's, before its sizing kept to the footprint).
 - Four mutants survive over the two draws of the mutant check. Sign-off's
   draw in r28 caught all of its general mutants and 19 of 20 in control
   logic (the survivor is the first below), and the draw of `--seed 2` at
@@ -123,13 +115,11 @@ Known weaknesses:
     valid window is in it is checked by the unit testbench `sorter_tb`
     (`make sorter-check`, in CI), which fails on this mutant, but the
     mutant check runs only the top-level bench.
-- `scripts/eco_changes.tcl` fails on r29's ECO: its setup repair sized
-  two long-wire buffers of the flow's layout from buf_1 to clkbuf_2,
-  which the check does not class as a size. r28's ECO had removed them.
 - The sign-off of a layout takes about an hour whatever its thread count,
   since the DRC deck ran with 2 threads for about 40 minutes at every
-  `-j` used (record r29); `make signoff` has about 9 minutes of room
-  under 5 hours.
+  `-j` used (records r29, r30). `make signoff` took 4 h 51 min in r29
+  and 4 h 15 min in r30 with the same work, so its room under 5 hours
+  varies from about 9 to 45 minutes with the machine's speed.
 - Cloning the clock gates added about 1,400 gates, and the tree above the
   gates no longer stops when they close: power on the workload was
   164.7 mW in r17 and 177.1 mW in r28.
