@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Version 1.0 of ``cfar_top`` is the commit tagged ``v1.0``. Its RTL is
+Version 1.0 of ``cfar_top`` is commit b116d93, tagged ``v1.0``. Its RTL is
 frozen at commit 19885db. Its flow, constraints, ECO script and sign-off
 configurations are those of commit 44c66c8, from which run r30 made every
 figure below (``make signoff`` from a clean checkout, recorded; record

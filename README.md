@@ -18,7 +18,7 @@ review findings are in `doc/design_review.rst`, the integration notes in
 
 ## State
 
-Version 1.0 is the commit tagged `v1.0`. Its figures come from run r30,
+Version 1.0 is commit b116d93, tagged `v1.0`. Its figures come from run r30,
 `make signoff` from a clean checkout of commit 44c66c8, recorded, which
 passed every step in 4 h 14 min 30 s; the commits from 44c66c8 to the tag
 change only this README, `doc/` and `runs/`. The block is signed off on
