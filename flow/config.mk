@@ -23,9 +23,13 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# The delay mapping costs 68,000 cells against 41,000, but the area mapping builds every compare
-# and multiply as a ripple chain and missed by 0.94 ns after placement (runs r03 to r05).
-export ABC_AREA = 1
+export SYNTH_SCRIPT = flow/synth.tcl
+# With the &nf mapping the peak qualifier's compares and 16 x 8 products become ripple chains of
+# maj3, xor3 and or4 cells: doppler_rise[16] from the rise_doppler register through 19 cells missed
+# by 0.81 ns at global placement, with 18 endpoints failing (trial r31a). With the delay mapping the
+# unit has no endpoint under 2 ns of slack (r31b). Every other unit met the period after the clock
+# tree's repair with the &nf mapping (r31b).
+export CFAR_DELAY_MAPPED_MODULES ?= peak_qualifier
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12195
@@ -41,6 +45,7 @@ export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
+export CFAR_MACRO_HALO = $(MACRO_PLACE_HALO)
 export PDN_TCL = flow/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -59,7 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # On the unbuffered scan enable (8,711 pins) that took 1 to 3 s a flip-flop, 1,180 of the 1,430 s
 # of global placement (run r22). The enable gets its tree of inverter pairs before the placer.
 export PRE_GLOBAL_PLACE_TCL = flow/scan_enable_tree.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = flow/prepare_legalize.tcl
 
 # clock tree
@@ -101,4 +106,9 @@ export USE_FILL = 1
 
 # timing repair
 export HOLD_SLACK_MARGIN = 0.15
+# Setup is repaired to 0.2 ns at every stage, so that the routed layout keeps release 1.0's
+# +0.123 ns once extraction replaces the estimates. The repair after detailed routing reads the
+# same margin under a name of its own.
+export SETUP_SLACK_MARGIN = 0.2
+export CFAR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export SKIP_REPORT_METRICS = 1

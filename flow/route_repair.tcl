@@ -521,9 +521,9 @@ proc repair_round {round {replaced {}}} {
     repair_design -slew_margin 20 -cap_margin 20 {*}$eco_options -verbose
     repair_hold_with_reset_removal 0.1
     if {$::repair_keep_buffers} {
-        repair_timing -setup -setup_margin 0.0 -skip_buffer_removal {*}$eco_options -verbose
+        repair_timing -setup -setup_margin $::env(CFAR_SETUP_MARGIN) -skip_buffer_removal {*}$eco_options -verbose
     } else {
-        repair_timing -setup -setup_margin 0.0 -verbose
+        repair_timing -setup -setup_margin $::env(CFAR_SETUP_MARGIN) -verbose
     }
 
     # Cells that the repair left alone are locked, so that only new and resized cells move.

@@ -1,5 +1,5 @@
-# CHECK_ODB names another database than the globally placed one.
-set results build/cfar/results
+# CHECK_ODB names another database than the globally placed one, CHECK_RESULTS another results folder.
+set results [expr {[info exists ::env(CHECK_RESULTS)] ? $::env(CHECK_RESULTS) : "build/cfar/results"}]
 set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_3_place_gp.odb"}]
 set synthesized $results/1_synth.odb
 set failures 0
@@ -42,8 +42,17 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
     set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization [expr {100.0 * $start_area / ([um [$core dx]] * [um [$core dy]])}]
-check utilization [expr {abs($utilization - $target_utilization) <= 1.0}] \
-    [format "%.2f%% of core %.2f x %.2f um, target %s%%" $utilization [um [$core dx]] [um [$core dy]] $target_utilization]
+check utilization [expr {$utilization <= $target_utilization + 1.0}] \
+    [format "%.2f%% of core %.2f x %.2f um at the start, against %s%% on the netlist of the freeze" \
+    $utilization [um [$core dx]] [um [$core dy]] $target_utilization]
+
+# The outline stays at the coordinates fixed at the freeze, whatever the netlist's area.
+set die_coordinates [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_coordinates [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set fixed_die [format "%.3f %.3f %.3f %.3f" {*}[setting CFAR_DIE_AREA]]
+set fixed_core [format "%.3f %.3f %.3f %.3f" {*}[setting CFAR_CORE_AREA]]
+check die_outline [expr {$die_coordinates eq $fixed_die}] "die $die_coordinates, fixed $fixed_die"
+check core_outline [expr {$core_coordinates eq $fixed_core}] "core $core_coordinates, fixed $fixed_core"
 
 # macros
 set macros {}

@@ -1,0 +1,2 @@
+source flow/read_registers.tcl
+source flow/scan_stitch.tcl
