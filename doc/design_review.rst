@@ -264,3 +264,83 @@ and on run r17's database at the same stage.
        enable pin is reached 8.18 ns at ss after the port (sign-off's
        SPEF, unconstrained path from ``scan_en``), against 20.56 ns
        before; no mode times it
+
+Area recovery review
+--------------------
+
+Release 1.1 maps most units with the ``&nf`` script to recover cell area
+and power inside the outline of 1.0 (specification, Size and lane count).
+One reviewer who had no part in it read that plan against the
+requirements before the work began. The RTL is that of 1.0 (commit
+19885db), since every unit met the period with one of the two scripts, so
+no RTL change needed a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - A1
+     - With about 448,000 um2 of cells in the fixed core, starting
+       utilization reads 45.4%, and a floorplan that still derived the
+       core from 46% would shrink it to about 2,505 x 1,879 um and move
+       the outline, pins and macros.
+     - high
+     - Die and core stay at the coordinates fixed at the freeze. The 46%
+       remains the figure of the 1.0 netlist, and the new figure is
+       reported beside it. The floorplan check holds the coordinates.
+     - floorplan check in CI and in ``make signoff``; the locked
+       die_area_um2 goal
+     - closed: in run r32 the floorplan check passed with die and core at
+       the fixed coordinates and 45.50% at the start, and the
+       die_area_um2 goal passed
+   * - A2
+     - Keeping every register exactly as in 1.0 contradicts moving logic
+       between stages, and a split that doubles a 32-flop bank behind one
+       gate breaks the rule of one leaf cluster per gate.
+     - medium
+     - Exact behaviour is required of the ports and the registers that
+       software sees. Only the flip-flops of moved stages may change, and a
+       new or wider bank gets its own gates of one cluster each.
+     - the unchanged top-level testbench; insertion-delay check at ss, tt
+       and ff
+     - closed: no stage moved and no register was added, and the locked
+       testbench passed unchanged in r32 (3,551 cycles a tile);
+       ``clk`` insertion 3.033 / 1.714 / 1.167 ns at ss / tt / ff
+   * - A3
+     - The ECO's frozen start would be a design whose RTL or scripts
+       changed after the freeze of 1.0.
+     - medium
+     - The flow of 1.1 is a new freeze, tagged ``v1.1``. The ECO starts
+       from its signed-off database, and 1.0 still builds from its tag.
+     - ``make signoff`` with the ECO; ``signoff run --release``
+     - closed: the ECO of r32 started from r32's routed database and its
+       recorded sign-off passed (SIGNOFF PASS, 30 passed); ``v1.0`` stays on commit
+       b116d93, and a rebuild of it was not run for this release
+   * - A4
+     - About 45,000 synthesized cells give about 60,000 placed, still 1.6
+       times the plan, and the die does not shrink.
+     - low
+     - The aim is stated in placed cells, the saving is cell area and
+       power, and the miss against 37,000 stays recorded with its cause.
+     - the README's table against 1.0
+     - closed: 60,095 placed cells in r32 against 82,942 in r30 and the
+       planned 37,000, with the cause in the specification (Size and lane
+       count)
+   * - A5
+     - The plan named the mapping settings ambiguously and gave two counts
+       for the area mapping (41,141 and 41,270); ABC_AREA = 1 reads as the
+       area script, but the installed ORFS runs a ``map`` for delay under
+       it.
+     - low
+     - The one setting that differs is the ABC script that ABC_AREA
+       selects, and both counts are given with their runs: 41,270 in r04
+       and 41,141 from r05 on, after a change to the qualifier.
+     - records r03 to r05 and r31
+     - closed: ``flow/synth.tcl`` names the two scripts, and r31a counted
+       41,141 cells with the ``&nf`` script on every unit

@@ -6,10 +6,9 @@ nine sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It is placed between
 the range-Doppler processor (west) and the tracking DSP (east), with its
 register port, clocks, resets and scan ports facing the fabric to the
 south. Its ports and their behaviour are specified in the interface
-document. Figures below come from run r28 (commit 199c4bb, signed off as
-run r28s), unless another run is named. Runs r29 (commit 85bd669) and
-r30 (commit 44c66c8, version 1.0) gave the same layout with the same
-sign-off figures, and the hand-off views of each read back 14 of 14.
+document. Figures below come from run r32 (commit ef4838e, version 1.1),
+unless another run is named, and its hand-off views read back 14 of 14.
+Version 1.0 (run r30) has the same outline, pins and ports.
 
 Views
 -----
@@ -91,29 +90,29 @@ Clocks
      - notes
    * - ``clk``
      - 82 MHz
-     - 3.081 / 1.763 / 1.198 ns
+     - 3.033 / 1.714 / 1.167 ns
      - core clock, enters at the south centre
    * - ``hclk``
      - 50 MHz
-     - 0.902 / 0.515 / 0.347 ns
+     - 1.098 / 0.621 / 0.421 ns
      - fabric clock, asynchronous to ``clk``
 
 Insertion delay is the largest latency from the port to a register or
 SRAM clock pin, with the 5% late derate, measured by
-``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r28, the
+``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r32, the
 larger of the rising and falling edges. The target is 3.5 ns on each clock
-at every corner, and both clocks meet it. The timing models of run r28
+at every corner, and both clocks meet it. The timing models of run r32
 (``make handoff``) give the spread of the tree as their clock tree path,
 without derate and with an ideal edge at the port: ``clk`` from 1.777 to
-2.760 ns at ss, 1.025 to 1.589 ns at tt and 0.695 to 1.081 ns at ff, and
-``hclk`` from 0.622 to 0.643, 0.357 to 0.373 and 0.243 to 0.257 ns. The chip's clock tree must
+2.610 ns at ss, 1.003 to 1.466 ns at tt and 0.681 to 0.979 ns at ff, and
+``hclk`` from 0.637 to 0.857, 0.366 to 0.490 and 0.250 to 0.335 ns. The chip's clock tree must
 deliver the neighbours' clocks with the block's insertion delay, because
 the port budgets count from the block's registers.
 
-On the kit-update ECO's layout of run r30, with the updated extraction
-rules, the insertion delay is 3.148 / 1.800 / 1.221 ns for ``clk`` and
-0.924 / 0.527 / 0.354 ns for ``hclk`` at ss / tt / ff, and the port skew
-of ``clk`` 0.436 ns at ss. A chip built with the updated kit balances
+On the kit-update ECO's layout of run r32, with the updated extraction
+rules, the insertion delay is 3.087 / 1.748 / 1.189 ns for ``clk`` and
+1.117 / 0.632 / 0.428 ns for ``hclk`` at ss / tt / ff, and the port skew
+of ``clk`` 0.393 ns at ss. A chip built with the updated kit balances
 against these figures.
 
 Port budgets
@@ -121,8 +120,8 @@ Port budgets
 
 Every input and output delay counts from the clock edge at one register of
 the block whose latency is nearest the mean of its tree at every corner.
-In run r28 these are ``u_candidate_table/entry[520]$_DFFE_PP_/CLK`` for
-``clk`` and ``u_ahb_bridge/hrdata[20]$_DFFE_PP_/CLK`` for ``hclk``, named
+In run r32 these are ``u_clean_engine/g_lane[0].product_sum[8]$_DFF_P_/CLK``
+for ``clk`` and ``u_ahb_bridge/req_wdata[26]$_DFFE_PP_/CLK`` for ``hclk``, named
 in the hand-off SDC by ``-reference_pin``. The delays below are the time taken
 outside the block, with 0 ns as the hold budget.
 
@@ -203,8 +202,8 @@ Test
 Every flip-flop is a scan flip-flop in eight chains, seven on ``clk`` with
 1,219 to 1,220 flip-flops each (``scan_in[6:0]`` to ``scan_out[6:0]``) and
 one on ``hclk`` with 89 (``scan_in[7]`` to ``scan_out[7]``), 8,627 in all
-in run r28. Every scan output has a port buffer of its own, 13.8 to
-28.9 um from its pin in run r28.
+in run r32. Every scan output has a port buffer of its own, 11.5 to
+22.0 um from its pin in run r32.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +255,10 @@ chip's grid feeds the block.
 
 Static IR drop inside the block is held to 3% of the supply on each rail,
 with 10 mW in each SRAM and fed at the met5 strap ends on the west and east
-edges. Run r28 read 0.42% (7.52 mV). The chip's drop up to the block's
+edges. Run r32 read 0.42% (7.49 mV). The chip's drop up to the block's
 edge adds to the block's own, so the chip's limit must be shared between
-the two levels. Power on the sustained workload was 177.1 mW at tt,
-118.4 mW of it in the SRAMs and 30.8 mW in the clock (run r28).
+the two levels. Power on the sustained workload was 175.4 mW at tt,
+118.4 mW of it in the SRAMs and 29.5 mW in the clock (run r32).
 
 Estimates
 ---------

@@ -445,9 +445,72 @@ budget.
 
 ``LANES`` is 4. Both counts are well above the plan. The candidate table
 holds about 1,500 bits of state (16 entries and 28 drop records) where the
-plan counted only the entries, the qualifier has three 16 x 8 multiplies,
-and the delay-oriented mapping that closes 82 MHz on sky130hd gives about
-1.8 times the cells of an area mapping.
+plan counted only the entries, and the qualifier has three 16 x 8
+multiplies.
+
+Release 1.0 mapped every unit with the delay-driven ABC script
+(``abc_area.script``, which ABC_AREA = 1 selects in the installed ORFS).
+From release 1.1 each unit is mapped with the ``&if``/``&nf`` script
+(``abc_speed.script``, selected by ABC_AREA = 0) unless a placed path
+shows that the unit needs the delay script, and ``flow/synth.tcl`` picks
+the script for each unit. Only the peak qualifier keeps the delay script:
+with the other its Doppler rise test is a chain of 19 cells and missed by
+0.81 ns at global placement (runs r31a and r31b). Synthesized cells at
+``LANES = 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - delay script (1.0)
+     - ``&nf`` script
+     - release 1.1
+   * - ``clean_engine``
+     - 15,783
+     - 9,270
+     - 9,270
+   * - ``os_sorter``
+     - 14,718
+     - 8,881
+     - 8,881
+   * - ``candidate_table``
+     - 14,309
+     - 9,936
+     - 9,936
+   * - ``peak_qualifier``
+     - 5,807
+     - 2,865
+     - 5,807
+   * - ``cfar_regs``
+     - 5,607
+     - 2,417
+     - 2,417
+   * - ``window_former``
+     - 4,289
+     - 2,694
+     - 2,694
+   * - ``cfar_threshold``
+     - 2,310
+     - 1,127
+     - 1,127
+   * - ``tile_store``, ``psf_template``, ``report_buffer``,
+       ``tile_writer``, wrappers and others
+     - 5,289
+     - 3,951
+     - 3,951
+   * - total
+     - 68,112
+     - 41,141
+     - 44,083
+   * - standard-cell area, um2
+     - 474,461
+     - 444,840
+     - 451,835
+
+The count stays about 1.2 times the planned 37,000 in synthesis, and the
+cells added in placement (taps, buffers, diodes and cloned clock gates)
+are counted on top of it. Nothing is added or removed to move the count.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -556,9 +619,10 @@ crossings carry no hold check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 19885db. A later change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, given in its
-commit message.
+The RTL is frozen at commit 19885db, and release 1.1 keeps it. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, given in its commit message. The flow of release 1.1 is a
+new freeze at commit ef4838e.
 
 Floorplan
 ---------
@@ -578,8 +642,10 @@ on in ``flow/config.mk``:
      - 2544.72 x 1909.44 um (die_area_um2 4,858,990), aspect 1.3327
    * - core
      - 2524.48 x 1887.68 um from (10.12, 10.88) um
-   * - starting utilization
+   * - starting utilization at the freeze (release 1.0 netlist)
      - 45.97% (474,461 um2 of cells and 1,716,413 um2 of SRAMs)
+   * - starting utilization of release 1.1
+     - 45.50% (451,835 um2 of cells and the same SRAMs)
 
 The tile store is two rows of four macros, H0 in the north row (MX) and H1
 in the south row (R0), bank ``b`` in column ``b``, so that each macro's
@@ -593,6 +659,13 @@ reach 1.06 um into the macro, lie inside one cell of the global routing
 grid. Each macro has a 10 um halo, and soft
 blockages keep logic out of the gaps between macros. The datapath runs west
 to east in the central band, from the tile writer to the report buffer.
+
+SRAM read data is valid only after the falling edge, so the wire from a
+``dout`` pin to its register has half a cycle. From release 1.1 each read
+register is moved after global placement to face its pin, just past the
+halo, and detailed placement legalizes it there
+(``flow/read_registers.tcl``). The distance to the register's loads is
+then taken in the full cycle after it.
 
 Global placement works to a target density of 0.40, with one free site on
 each side of every cell in placement and legalization. The standard cells

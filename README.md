@@ -10,92 +10,96 @@ re-tested), and sends the target list on a 64-bit AXI4-Stream. An AHB-Lite
 slave on its own clock sets it up. It is built flat on sky130hd at 82 MHz
 with nine sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![final layout of runs r28, r29 and r30, which are the same layout: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r28.png)
+![final layout of run r32, version 1.1: SRAMs in red, standard cells in blue (fill and decap left out), soft blockages hatched, channel blockages yellow](runs/layout_r32.png)
 
 The specification is `doc/specification.rst` with `doc/interface.rst`; the
 review findings are in `doc/design_review.rst`, the integration notes in
-`doc/integration.rst` and the release note in `doc/release_1.0.rst`.
+`doc/integration.rst` and the release notes in `doc/release_1.1.rst` and
+`doc/release_1.0.rst`.
 
 ## State
 
-Version 1.0 is commit b116d93, tagged `v1.0`. Its figures come from run r30,
-`make signoff` from a clean checkout of commit 44c66c8, recorded, which
-passed every step in 4 h 14 min 30 s; the commits from 44c66c8 to the tag
-change only this README, `doc/` and `runs/`. The block is signed off on
-both configurations:
+Version 1.1 is the commit tagged `v1.1`. It keeps the RTL,
+constraints, outline, pins, SRAM placement, power grid and clock
+structure of version 1.0 and recovers cell count and power inside that
+outline: every unit but the peak qualifier is mapped with ABC's `&nf`
+script, the SRAM read registers face their pins, and setup is repaired to
+a 0.2 ns margin (specification, Size and lane count; records r31 and r32).
+Its figures come from run r32, `make signoff` from a clean checkout of
+commit ef4838e, recorded, which passed every step in 3 h 48 min 23 s; the
+commits from ef4838e to the tag change only this README, `doc/` and
+`runs/`. The block is signed off on both configurations:
 
     SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and every own check passed on both layouts, insertion delay of both
-clocks at three corners included. After the recorded runs,
-`signoff run --release` gave
+and every own check passed on both layouts, insertion delay of both clocks
+at three corners included. After the recorded runs, `signoff run
+--release` gave
 
     SIGNOFF PASS cfar: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS cfar_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The kit-update ECO, from the flow's routed database, leaves no banned
-instance among 460,011, keeps the outline, pins, pin order and the nine
-SRAMs in place, and sizes cells only within their footprint: 159
-instances added (126 of them diodes), none removed, 5,357 resized. `clk`
-insertion on the ECO layout is 3.148 ns at ss on sign-off's extraction
-with the updated rules. `signoff/pending` is empty. The RTL is frozen at
-commit 19885db and the outline with it.
+`signoff/pending` is empty. The hand-off views of both layouts read back
+as chip integration reads them: 14 of 14 checks on each, with
+`make handoff handoff-readback` and `make eco-handoff eco-handoff-readback`
+in r32's checkout. Not yet run on version 1.1: `make signoff` from a clean
+checkout of the tagged commit itself.
 
-The flow's layout keeps the clock nets above the leaves on met3 and met4
-(since r28). In r27 an incremental reroute had put 1,184 um of one trunk
-on met2, and its 1.01 ns edge failed the slew limit and made the report
-buffer's registers late (port skew 0.528 ns). Since r28 that edge is
-0.586 ns and the port skew of `clk` 0.388 ns at ss (record r28).
+Version 1.0 is commit b116d93, tagged `v1.0` (run r30, commit 44c66c8,
+release note `doc/release_1.0.rst`). To rebuild it, check out the tag, or
+the commit in a clone without tags, and run `make signoff` in that clean
+checkout, which takes about 4 h 15 min.
 
-Figures come from run r30 (commit 44c66c8), whose flow layout equals that
-of runs r28 and r29, unless the row names another run. Every figure that
-rests on the SRAMs' typical-only views is an estimate.
+Figures come from run r32 (commit ef4838e) unless the row names another
+run, beside those of version 1.0 from run r30 (commit 44c66c8). Every
+figure that rests on the SRAMs' typical-only views is an estimate.
 
-| target (customer requirement) | measured | run, commit | check | state |
+| target (customer requirement) | 1.1, measured in r32 | 1.0, r30 | check | state |
 |---|---|---|---|---|
-| core clock 82 MHz, `func`, slow corner | setup slack +0.123 ns | r30, 44c66c8 | `signoff run` | met, little room |
-| fabric clock 50 MHz | met in the same run (worst `func` path +0.123 ns over both clocks) | r30, 44c66c8 | `signoff run` | met |
-| scan shift and capture at 25 MHz | setup +7.19 ns in both | r30, 44c66c8 | `signoff run` | met |
-| hold at the fast corner | +0.105 ns in every mode | r30, 44c66c8 | `signoff run` | met |
-| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | r30, 44c66c8 | `signoff run` | met |
-| slew and capacitance | no pin over; worst slew 0.787 ns at ss against 1.0 | r30, 44c66c8 | `signoff run` | met |
-| clock-pin slew, port skew | clock-pin slew 103.7 ps at tt against 150; port skew of `clk` 0.388 ns against 0.5 at ss | r30, 44c66c8 | `signoff run` | met |
-| port buffers | every port has one; each scan output is driven by its own buffer 13.8 to 28.9 um from the pin | r30, 44c66c8 | `signoff run` and floorplan check | met |
-| insertion delay at most 3.5 ns on each clock | `clk` 3.081 ns at ss (1.763 tt, 1.198 ff); `hclk` 0.902 ns at ss (0.515 tt, 0.347 ff) | r30, 44c66c8 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
-| hold buffers under 8% of cell area | 0.59% | r30, 44c66c8 | `scripts/hold_buffers.tcl` | met |
-| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um | r30, 44c66c8 | floorplan check and `goals` | met and fixed |
-| map west, detections east, AHB-Lite and scan south | every pin on its edge | r30, 44c66c8 | floorplan check | met |
-| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | r30, 44c66c8 | `signoff run` | met |
-| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.52 mV), fed at the met5 strap ends on the west and east edges | r30, 44c66c8 | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
-| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | r30, 44c66c8 | `signoff run` | met |
-| antenna | no net over | r30, 44c66c8 | `signoff run` | met |
-| about 37,000 placed cells and nine SRAMs | 68,103 synthesized, 82,942 placed with buffers, diodes, taps and cloned clock gates | r30, 44c66c8 | `signoff run` | **over the plan**, see the specification (Size and lane count) |
-| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | r30, 44c66c8 | bench run `workload` | met |
-| power | 177.1 mW on the workload at tt, 118.4 mW of it in the SRAMs and 30.8 mW in the clock | r30, 44c66c8 | `signoff run` | estimate |
-| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | r30, 44c66c8 | `signoff run` | pass |
-| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | r30, 44c66c8 | `make scan-shift` | met |
-| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | r30, 44c66c8 | `signoff run` | pass |
-| sign-off of the layout | SIGNOFF PASS, 29 passed | r30, 44c66c8 | `signoff run signoff/cfar.toml --record` within `make signoff` | **met** |
-| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, timing as sign-off's | r30, 44c66c8 | `make handoff handoff-readback` | met |
-| kit-update ECO: no banned instance | none of 38 banned masters among 460,011 instances (5,347 replaced) | r30, 44c66c8 | `scripts/banned_cells.tcl` | met |
-| kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.127 ns, hold +0.101 ns, port skew of `clk` 0.436 ns | r30, 44c66c8 | `signoff run signoff/cfar_eco.toml --record` | met |
-| kit-update ECO: instances added, removed, resized; macro placement kept | 159 added (126 diodes and 33 cells, against the command's 33), 0 removed, 5,357 resized, as the command counts, every size within the cell's footprint; 9 of 9 SRAMs in place | r30, 44c66c8 | `scripts/eco_changes.tcl` and sign-off's `frozen` | met |
-| `clk` insertion delay on the ECO layout | 3.148 / 1.800 / 1.221 ns at ss / tt / ff; `hclk` 0.924 / 0.527 / 0.354 ns | r30, 44c66c8 | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
-| ECO hand-off views | the same views and the change count; 14 of 14 read-back checks pass, setup +0.127 ns in timing at ss as in sign-off | r30, 44c66c8 (after `make signoff`, 19 min) | `make eco-handoff eco-handoff-readback` | met |
-| `make signoff` within 5 hours | 4 h 14 min 30 s from start to the end of the ECO's checks: flow to the routed database 1 h 59 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 02 min at 5) beside the ECO to GDS (1 h 15 min at 10), then the ECO's sign-off (58 min at 13) | r30, 44c66c8 | `make signoff` | met (r29: 4 h 51 min with the same work) |
-| release bars on both configurations | `cfar`: SIGNOFF PASS, 30 passed; `cfar_eco`: SIGNOFF PASS, 31 passed; no open item, figures within 2% of the record | r30, 44c66c8 | `signoff run --release` | met |
+| core clock 82 MHz, `func`, slow corner | setup slack +0.217 ns | +0.123 ns | `signoff run` | met |
+| fabric clock 50 MHz | met in the same run (worst `func` path over both clocks +0.217 ns) | met | `signoff run` | met |
+| scan shift and capture at 25 MHz | setup +7.49 ns in both | +7.19 ns | `signoff run` | met |
+| hold at the fast corner | +0.107 ns in every mode | +0.105 ns | `signoff run` | met |
+| uncertainty, port budgets, drivers and loads | every item of `sdc` and `constrained` passes | the same | `signoff run` | met |
+| slew and capacitance | no pin over; worst slew 0.732 ns at ss against 1.0 | 0.787 ns | `signoff run` | met |
+| clock-pin slew, port skew | clock-pin slew 102.0 ps at tt against 150; port skew of `clk` 0.377 ns against 0.5 at ss | 103.7 ps, 0.388 ns | `signoff run` | met |
+| port buffers | every port has one; each scan output is driven by its own buffer 11.5 to 22.0 um from the pin | 13.8 to 28.9 um | `signoff run` and floorplan check | met |
+| insertion delay at most 3.5 ns on each clock | `clk` 3.033 ns at ss (1.714 tt, 1.167 ff); `hclk` 1.098 ns at ss (0.621 tt, 0.421 ff) | `clk` 3.081 / 1.763 / 1.198 ns; `hclk` 0.902 / 0.515 / 0.347 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| hold buffers under 8% of cell area | 0.45% (302 cells) | 0.59% | `scripts/hold_buffers.tcl` | met |
+| 4:3 rectangle at 46% starting utilization, fixed at freeze | die 2544.72 x 1909.44 um (4,858,990 um2, the locked goal), core 2524.48 x 1887.68 um, both at the coordinates of the freeze; starting utilization 45.50% on the 1.1 netlist | the same outline; 45.97% | floorplan check and `goals` | met and fixed |
+| map west, detections east, AHB-Lite and scan south | every pin on its edge | the same | floorplan check | met |
+| signals on met1 to met4, grid on met4 and met5 | routing check passes, no signal above met4 | the same | `signoff run` | met |
+| static IR drop at most 3% per rail, 10 mW a SRAM | 0.42% (7.49 mV) | 0.42% | `signoff run` | met (estimate: SRAM power from `power.macro_mw`) |
+| DRC and LVS | 0 markers of the KLayout deck; LVS clean with the SRAMs as black boxes | the same | `signoff run` | met |
+| antenna | no net over | the same | `signoff run` | met |
+| about 37,000 placed cells and nine SRAMs | 44,074 synthesized, 60,095 placed with buffers, diodes, taps and cloned clock gates; cell area 675,472 um2 | 68,103 and 82,942; 692,363 um2 | `signoff run` | **over the plan** (1.6 times), see the specification (Size and lane count) |
+| one tile every 4,096 cycles with eight extractions | 3,551 cycles at most | 3,551 | bench run `workload` | met |
+| power | 175.4 mW on the workload at tt, 118.4 mW of it in the SRAMs and 29.5 mW in the clock | 177.1 mW (118.4 and 30.8) | `signoff run` | estimate |
+| testbench, coverage, mutants | bench and gate-level runs pass; lines 99.6%, branches 98.8%; general mutants 100%, control logic 19 of 20 (95%) | the same | `signoff run` | pass |
+| scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | the same | `make scan-shift` | met |
+| clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | the same | `signoff run` | pass |
+| sign-off of the layout | SIGNOFF PASS, 29 passed | the same | `signoff run signoff/cfar.toml --record` within `make signoff` | **met** |
+| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, setup +0.217 ns in read-back timing at ss as in sign-off | 14 of 14 | `make handoff handoff-readback`, in r32's checkout (18 min) | met |
+| kit-update ECO: no banned instance | none of 38 banned masters among 419,269 instances (5,195 replaced) | none among 460,011 (5,347 replaced) | `scripts/banned_cells.tcl` | met |
+| kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.207 ns, hold +0.105 ns, port skew of `clk` 0.393 ns | SIGNOFF PASS, 30 passed; setup +0.127 ns, hold +0.101 ns | `signoff run signoff/cfar_eco.toml --record` | met |
+| kit-update ECO: instances added, removed, resized; macro placement kept | 213 added (166 diodes and 47 cells, against the command's 47), 0 removed, 5,201 resized, every size within the cell's footprint; 9 of 9 SRAMs in place | 159 added (126 diodes), 0 removed, 5,357 resized | `scripts/eco_changes.tcl` and sign-off's `frozen` | met |
+| `clk` insertion delay on the ECO layout | 3.087 / 1.748 / 1.189 ns at ss / tt / ff; `hclk` 1.117 / 0.632 / 0.428 ns | 3.148 / 1.800 / 1.221 ns; `hclk` 0.924 / 0.527 / 0.354 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
+| ECO hand-off views | the same views and the change count; 14 of 14 read-back checks pass, setup +0.207 ns in read-back timing at ss as in sign-off | 14 of 14, setup +0.127 ns in read-back timing at ss | `make eco-handoff eco-handoff-readback` | met |
+| `make signoff` within 5 hours | 3 h 48 min 23 s: the routed database in 1 h 41 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 02 min at 5) beside the ECO to GDS (1 h 19 min at 10), then the ECO's sign-off (46 min at 13) | 4 h 14 min 30 s | `make signoff` | met |
+| release bars on both configurations | `cfar`: SIGNOFF PASS, 30 passed (3 threads, 66 min); `cfar_eco`: SIGNOFF PASS, 31 passed (12 threads, 50 min); no open item | `cfar` 30 passed, `cfar_eco` 31 passed | `signoff run --release` | met |
 
 Open items: none is left in `signoff/pending`.
 
 Known weaknesses:
 
-- Setup slack at ss in `func` is +0.123 ns on the flow's layout (r28 to
-  r30), against +0.491 in r23, and +0.127 ns on r30's ECO layout (+0.058
-  in r29's, before its sizing kept to the footprint).
+- Setup slack at ss in `func` is +0.217 ns on the flow's layout. The
+  worst path runs from `k_minus_1`, a register that changes only while
+  the block is idle, through the k-th select and the ripple compare of
+  the `&nf` mapping (record r32).
 - Four mutants survive over the two draws of the mutant check. Sign-off's
-  draw in r28 caught all of its general mutants and 19 of 20 in control
-  logic (the survivor is the first below), and the draw of `--seed 2` at
+  draw caught all of its general mutants and 19 of 20 in control logic
+  (the survivor is the first below), and the draw of `--seed 2` at
   commit 7043f87 caught 29 of 30 and 18 of 20. No input sequence within
   the specification tells the first three survivors apart at the ports:
   - `recover` inverted in the update of `half` in `clean_engine`. The
@@ -115,32 +119,27 @@ Known weaknesses:
     valid window is in it is checked by the unit testbench `sorter_tb`
     (`make sorter-check`, in CI), which fails on this mutant, but the
     mutant check runs only the top-level bench.
+- The placed cell count is 1.6 times the planned 37,000, and the cell
+  area fell only 2.4% from 1.0. The `&nf` mapping uses a third fewer
+  cells but larger ones, so the synthesized area fell only from 474,461
+  to 451,835 um2. Power fell 1% because the SRAMs draw two thirds of it.
 - The sign-off of a layout takes about an hour whatever its thread count,
-  since the DRC deck ran with 2 threads for about 40 minutes at every
-  `-j` used (records r29, r30). `make signoff` took 4 h 51 min in r29
-  and 4 h 15 min in r30 with the same work, so its room under 5 hours
-  varies from about 9 to 45 minutes with the machine's speed.
+  since the DRC deck runs with 2 threads for about 50 minutes (records
+  r29, r30, r32).
 - Cloning the clock gates added about 1,400 gates, and the tree above the
-  gates no longer stops when they close: power on the workload was
-  164.7 mW in r17 and 177.1 mW in r28.
-- Global routing needs up to 42 iterations to clear the overflow at the
-  SRAM edge pins (trial r27a), and it then sends some nets round the SRAM
-  rows; the repair after detailed routing buffers them along their routed
-  path (14 buffers in r28), but global routing itself does not avoid the
-  detours.
+  gates no longer stops when they close: clock power on the workload is
+  29.5 mW.
 - The clock nets above the leaves are held on met3 and met4 by moving each
   driver three routing cells and back with an incremental route, because
-  the diode repair's reroutes can leave that layer range. One region net
-  with two diodes (`clk_region_16_out`) keeps 285 um of met2 after it
-  (record r28); its slowest pin edge is 0.128 ns at ss.
+  the diode repair's reroutes can leave that layer range. After that step
+  one region net keeps some met2 (records r28, r32); every clock pin meets
+  its slew limit.
 - The database does not keep the detailed router's narrowed wire ends at
   the pins of the clock trunk nets, whose rule doubles the spacing, so every
   incremental route after the repair removes and routes those nets again
   (record r21). An incremental route still visits the whole die.
-- The flow's first detailed routing needs five rounds of diodes, and an
-  SRAM input can stay over the antenna ratio until the repair stage puts
-  a buffer beside it.
-- The cell count is 1.8 times the plan.
+- The flow's first detailed routing needs five rounds of diodes (223, then
+  27, 11, 11 and 9 in r32).
 
 ## Layout of the repository
 
