@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Version 1.1 of ``cfar_top`` is the commit tagged ``v1.1``. It
+Version 1.1 of ``cfar_top`` is commit c516352, tagged ``v1.1``. It
 recovers cell count and power inside the outline of version 1.0. The RTL
 is that of 1.0 (frozen at commit 19885db), and so are the constraints,
 outline, pins, SRAM placement, power grid and clock structure. The flow

@@ -19,7 +19,7 @@ review findings are in `doc/design_review.rst`, the integration notes in
 
 ## State
 
-Version 1.1 is the commit tagged `v1.1`. It keeps the RTL,
+Version 1.1 is commit c516352, tagged `v1.1`. It keeps the RTL,
 constraints, outline, pins, SRAM placement, power grid and clock
 structure of version 1.0 and recovers cell count and power inside that
 outline: every unit but the peak qualifier is mapped with ABC's `&nf`
@@ -28,7 +28,8 @@ a 0.2 ns margin (specification, Size and lane count; records r31 and r32).
 Its figures come from run r32, `make signoff` from a clean checkout of
 commit ef4838e, recorded, which passed every step in 3 h 48 min 23 s; the
 commits from ef4838e to the tag change only this README, `doc/` and
-`runs/`. The block is signed off on both configurations:
+`runs/`, and the commit after the tag only names it here and in the
+release note. The block is signed off on both configurations:
 
     SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -44,7 +45,8 @@ at three corners included. After the recorded runs, `signoff run
 as chip integration reads them: 14 of 14 checks on each, with
 `make handoff handoff-readback` and `make eco-handoff eco-handoff-readback`
 in r32's checkout. Not yet run on version 1.1: `make signoff` from a clean
-checkout of the tagged commit itself.
+checkout of the tagged commit itself. Where a clone carries no tags,
+check out the commit instead.
 
 Version 1.0 is commit b116d93, tagged `v1.0` (run r30, commit 44c66c8,
 release note `doc/release_1.0.rst`). To rebuild it, check out the tag, or
