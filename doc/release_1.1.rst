@@ -52,6 +52,24 @@ of both clocks at ss, tt and ff, the hold-buffer share, the floorplan and
 scan check, and on the ECO also the banned-instance count and the change
 count. ``signoff/pending`` is empty.
 
+Rebuild from the tag
+--------------------
+
+Run r33 is ``make signoff`` from a clean checkout of the tagged commit
+c516352, recorded (record ``runs/r33_signoff.rst``). It passed every step
+in 4 h 14 min 02 s with the same two verdicts as r32:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its synthesized netlist is byte for byte r32's, both sign-off reports
+hold the same values apart from times and paths, and both GDS files equal
+r32's apart from their time stamps (``scripts/gds_digest.py``), so every
+figure below stands for the tagged commit. The run took 26 minutes longer
+than r32 because the same work took more CPU time on the machine that day.
+
 Figures
 -------
 
@@ -112,7 +130,7 @@ Figures
      - 213 (166 diodes), 0, 5,201; the command's ``frozen``: 47, 0, 5,201
      - n/a
    * - ``make signoff``
-     - 3 h 48 min 23 s
+     - 3 h 48 min 23 s (r32); 4 h 14 min 02 s for the tagged commit (r33)
      -
      - 4 h 14 min 30 s
 
@@ -123,8 +141,10 @@ The README table gives every target with its figure.
 Runs
 ----
 
-- r32 (record ``runs/r32_signoff.rst``): ``make signoff`` of ef4838e and
-  the release runs.
+- r33 (record ``runs/r33_signoff.rst``): ``make signoff`` of the tagged
+  commit c516352 and the hand-off views with their read-back.
+- r32 (record ``runs/r32_signoff.rst``): ``make signoff`` of ef4838e, the
+  release runs and the hand-off views with their read-back.
 - r31a and r31b (record ``runs/r31_mapping_trials.rst``): the mapping of
   each unit judged at global placement and after the clock tree.
 - Version 1.0: run r30 and ``doc/release_1.0.rst``. It builds from its
@@ -133,10 +153,10 @@ Runs
 Open items and known weaknesses
 -------------------------------
 
-No item of the specification's limits is open. Not yet run on 1.1:
-``make signoff`` from a clean checkout of the tagged commit, and the
-hand-off views with their read-back. The README lists the known
-weaknesses; in short:
+No item of the specification's limits is open. The hand-off views of
+both layouts were written and read back in r32's checkout and again in
+r33's, 14 of 14 checks on each. The README lists the known weaknesses; in
+short:
 
 - the placed cell count is 1.6 times the plan, and cell area and power
   fell by only 2.4% and 1%, since the ``&nf`` mapping saves cells more

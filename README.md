@@ -20,16 +20,17 @@ review findings are in `doc/design_review.rst`, the integration notes in
 ## State
 
 Version 1.1 is commit c516352, tagged `v1.1`. It keeps the RTL,
-constraints, outline, pins, SRAM placement, power grid and clock
-structure of version 1.0 and recovers cell count and power inside that
-outline: every unit but the peak qualifier is mapped with ABC's `&nf`
-script, the SRAM read registers face their pins, and setup is repaired to
-a 0.2 ns margin (specification, Size and lane count; records r31 and r32).
-Its figures come from run r32, `make signoff` from a clean checkout of
-commit ef4838e, recorded, which passed every step in 3 h 48 min 23 s; the
-commits from ef4838e to the tag change only this README, `doc/` and
-`runs/`, and the commit after the tag only names it here and in the
-release note. The block is signed off on both configurations:
+constraints, outline, pins, SRAM placement, power grid and clock structure
+of version 1.0 and recovers cell count and power inside that outline:
+every unit but the peak qualifier is mapped with ABC's `&nf` script, the
+SRAM read registers face their pins, and setup is repaired to a 0.2 ns
+margin (specification, Size and lane count; records r31 and r32). Its
+figures come from run r32, `make signoff` from a clean checkout of commit
+ef4838e, recorded, which passed every step in 3 h 48 min 23 s; the commits
+from ef4838e to the tag change only this README, `doc/` and `runs/`, and
+the commits after the tag change only this README, the release note and
+`runs/`, and add `scripts/gds_digest.py`. The block is signed off on both
+configurations:
 
     SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -42,11 +43,16 @@ at three corners included. After the recorded runs, `signoff run
     SIGNOFF PASS cfar_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 `signoff/pending` is empty. The hand-off views of both layouts read back
-as chip integration reads them: 14 of 14 checks on each, with
-`make handoff handoff-readback` and `make eco-handoff eco-handoff-readback`
-in r32's checkout. Not yet run on version 1.1: `make signoff` from a clean
-checkout of the tagged commit itself. Where a clone carries no tags,
-check out the commit instead.
+as chip integration reads them: 14 of 14 checks on each, with `make
+handoff handoff-readback` and `make eco-handoff eco-handoff-readback` in
+r32's checkout and again in r33's. Run r33, `make signoff` from a clean
+checkout of the tagged commit c516352 itself, recorded, passed every step
+in 4 h 14 min 02 s with the same two verdicts and every figure below
+unchanged: the same synthesized netlist, the same values in both sign-off
+reports apart from times and paths, and both GDS files equal to r32's
+apart from their time stamps (`scripts/gds_digest.py`; record r33). The
+same work took more CPU time than in r32, hence the longer run. Where a
+clone carries no tags, check out the commit instead.
 
 Version 1.0 is commit b116d93, tagged `v1.0` (run r30, commit 44c66c8,
 release note `doc/release_1.0.rst`). To rebuild it, check out the tag, or
@@ -82,13 +88,13 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | scan chains | 8,627 flip-flops in eight chains (1,219 to 1,220 on `clk`, 89 on `hclk`), shift simulation passes on the final layout | the same | `make scan-shift` | met |
 | clock-domain crossings, equivalence | every crossing listed and of its structure; final netlist equal to the synthesized one and to the RTL | the same | `signoff run` | pass |
 | sign-off of the layout | SIGNOFF PASS, 29 passed | the same | `signoff run signoff/cfar.toml --record` within `make signoff` | **met** |
-| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, setup +0.217 ns in read-back timing at ss as in sign-off | 14 of 14 | `make handoff handoff-readback`, in r32's checkout (18 min) | met |
+| hand-off views | GDS, abstract, Liberty and SPEF at three corners, netlists and SDCs; 14 of 14 read-back checks pass, setup +0.217 ns in read-back timing at ss as in sign-off | 14 of 14 | `make handoff handoff-readback`, in r32's checkout (18 min) and in r33's | met |
 | kit-update ECO: no banned instance | none of 38 banned masters among 419,269 instances (5,195 replaced) | none among 460,011 (5,347 replaced) | `scripts/banned_cells.tcl` | met |
 | kit-update ECO: full sign-off at the updated RC | SIGNOFF PASS, 30 passed; setup +0.207 ns, hold +0.105 ns, port skew of `clk` 0.393 ns | SIGNOFF PASS, 30 passed; setup +0.127 ns, hold +0.101 ns | `signoff run signoff/cfar_eco.toml --record` | met |
 | kit-update ECO: instances added, removed, resized; macro placement kept | 213 added (166 diodes and 47 cells, against the command's 47), 0 removed, 5,201 resized, every size within the cell's footprint; 9 of 9 SRAMs in place | 159 added (126 diodes), 0 removed, 5,357 resized | `scripts/eco_changes.tcl` and sign-off's `frozen` | met |
 | `clk` insertion delay on the ECO layout | 3.087 / 1.748 / 1.189 ns at ss / tt / ff; `hclk` 1.117 / 0.632 / 0.428 ns | 3.148 / 1.800 / 1.221 ns; `hclk` 0.924 / 0.527 / 0.354 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
 | ECO hand-off views | the same views and the change count; 14 of 14 read-back checks pass, setup +0.207 ns in read-back timing at ss as in sign-off | 14 of 14, setup +0.127 ns in read-back timing at ss | `make eco-handoff eco-handoff-readback` | met |
-| `make signoff` within 5 hours | 3 h 48 min 23 s: the routed database in 1 h 41 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 02 min at 5) beside the ECO to GDS (1 h 19 min at 10), then the ECO's sign-off (46 min at 13) | 4 h 14 min 30 s | `make signoff` | met |
+| `make signoff` within 5 hours | 3 h 48 min 23 s: the routed database in 1 h 41 min at 12 threads, then the flow's GDS, sign-off and own checks (1 h 02 min at 5) beside the ECO to GDS (1 h 19 min at 10), then the ECO's sign-off (46 min at 13); 4 h 14 min 02 s for the tagged commit in r33, where the same work took more CPU time | 4 h 14 min 30 s | `make signoff` | met |
 | release bars on both configurations | `cfar`: SIGNOFF PASS, 30 passed (3 threads, 66 min); `cfar_eco`: SIGNOFF PASS, 31 passed (12 threads, 50 min); no open item | `cfar` 30 passed, `cfar_eco` 31 passed | `signoff run --release` | met |
 
 Open items: none is left in `signoff/pending`.
@@ -153,7 +159,7 @@ Known weaknesses:
 | `tb/` | self-checking testbench (`cfar_tb`, twelve runs), the sorter unit testbench (`sorter_tb`) and the four-state reset check |
 | `constraints/` | one SDC for each mode: `func`, `shift`, `capture` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | own checks and reports: floorplan and scan targets, scan shift, insertion delay, hold-buffer share, placed timing, reset X check, sorter unit check, IR feed points |
+| `scripts/` | own checks and reports: floorplan and scan targets, scan shift, insertion delay, hold-buffer share, placed timing, reset X check, sorter unit check, IR feed points; `gds_digest.py` compares GDS files apart from their time stamps |
 | `signoff/` | sign-off configurations `cfar.toml` and `cfar_eco.toml` with their shared part, the specification's limits, open items |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
