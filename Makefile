@@ -167,49 +167,40 @@ define run_steps
 	test -z "$$failed"
 endef
 
-# The flow runs alone up to routing, with the synthesis of revision 2 beside it (1 thread). Then the
-# last flow stages with the sign-off of the flow's layout and its own checks (5 threads) run beside
-# the kit-update ECO from the routed database (10), which is the longer of the two. Once the ECO has
-# its GDS, its sign-off (5) and its checks that read only its layout (2: the scan-shift compile takes
-# two) run beside the metal-only change on its layout (8), whose sign-off (8) and layout checks (2)
-# follow it. A sign-off takes about an hour on its DRC deck whatever its threads, so the ECO's gets
-# few and the metal change's route many. The insertion-delay checks, which read each sign-off's
-# extraction, come last. Each count is pinned so that runs repeat; at each point they fit the 15
-# cores. Each layout is signed off whatever the verdict on the one before it.
+# The flow runs alone up to routing. Then the last flow stages with the sign-off of the flow's layout
+# and its own checks (5 threads) run beside the ECO from the routed database (10), which is the longer
+# of the two. Once both have ended, the ECO's sign-off (13) runs beside the ECO's checks that read
+# only its layout (2: the scan-shift compile takes two), and the insertion-delay checks, which read
+# the sign-off's extraction, come last. Each count is pinned so that runs repeat; together they fit
+# the 15 cores. The ECO runs whatever the verdict on the flow's layout.
 FLOW_THREADS = 12
 BASE_THREADS = 5
 ECO_THREADS = 10
-ECO_SIGNOFF_THREADS = 5
-METAL_THREADS = 8
-METAL_SIGNOFF_THREADS = 8
+ECO_SIGNOFF_THREADS = 13
 SIGNOFF_LOG_DIR = build/signoff-logs
 
 signoff: export PARASITICS = extracted
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@$(MAKE) --no-print-directory route NUM_CORES=$(FLOW_THREADS) || { echo "FAILED: make route"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory rev2-synth NUM_CORES=1 > $(SIGNOFF_LOG_DIR)/rev2-synth.log 2>&1 & synth=$$!; \
-	$(MAKE) --no-print-directory route NUM_CORES=$(FLOW_THREADS) || { echo "FAILED: make route"; wait $$synth; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-base NUM_CORES=$(BASE_THREADS) > $(SIGNOFF_LOG_DIR)/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco NUM_CORES=$(ECO_THREADS) > $(SIGNOFF_LOG_DIR)/eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	wait $$synth || status=1; \
-	tail -n 2 $(SIGNOFF_LOG_DIR)/eco.log $(SIGNOFF_LOG_DIR)/rev2-synth.log; \
+	tail -n 2 $(SIGNOFF_LOG_DIR)/base.log $(SIGNOFF_LOG_DIR)/eco.log; \
 	$(MAKE) --no-print-directory eco-signoff-command NUM_CORES=$(ECO_SIGNOFF_THREADS) > $(SIGNOFF_LOG_DIR)/eco-signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory eco-layout-checks > $(SIGNOFF_LOG_DIR)/eco-layout-checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory signoff-metal NUM_CORES=$(METAL_THREADS) > $(SIGNOFF_LOG_DIR)/metal.log 2>&1 & metal=$$!; \
-	wait $$base || status=1; \
 	wait $$command || status=1; \
 	wait $$checks || status=1; \
-	wait $$metal || status=1; \
-	tail -n 2 $(SIGNOFF_LOG_DIR)/base.log $(SIGNOFF_LOG_DIR)/metal.log; \
 	tail -n 1 $(SIGNOFF_LOG_DIR)/eco-signoff.log; \
 	$(MAKE) --no-print-directory eco-extracted-checks > $(SIGNOFF_LOG_DIR)/eco-extracted-checks.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory metal-extracted-checks > $(SIGNOFF_LOG_DIR)/metal-extracted-checks.log 2>&1 || status=1; \
-	tail -n 2 $(SIGNOFF_LOG_DIR)/eco-layout-checks.log $(SIGNOFF_LOG_DIR)/eco-extracted-checks.log $(SIGNOFF_LOG_DIR)/metal-extracted-checks.log; \
+	tail -n 2 $(SIGNOFF_LOG_DIR)/eco-layout-checks.log $(SIGNOFF_LOG_DIR)/eco-extracted-checks.log; \
 	exit $$status
 
-# the metal-only change, then its sign-off beside the checks that read only its layout
+# the metal-only change on the kit-update ECO's layout, then its sign-off beside the checks that read
+# only its layout; not part of make signoff
+METAL_SIGNOFF_THREADS = 8
 signoff-metal: export PARASITICS = extracted
 signoff-metal:
 	@$(MAKE) --no-print-directory metal-eco || { echo "FAILED: make metal-eco"; exit 1; }

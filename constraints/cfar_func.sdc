@@ -54,7 +54,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 if {[info exists ::env(CFAR_SCAN_EN_FREE)]} {
-    # The flow alone leaves scan_en free, for hold repair of the shift paths. Its setup is timed in
-    # shift mode at 25 MHz, so repair does not chase the enable's tree at the functional period.
+    # The flow alone leaves scan_en free, for hold repair of the shift paths. No mode times a change
+    # of scan_en, since the pattern rules hold it steady for a full test clock period, so repair does
+    # not chase the enable's tree at the functional period.
     set_false_path -setup -from [get_ports scan_en]
 }

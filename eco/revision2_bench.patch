@@ -218,7 +218,7 @@
      check_irq_pin();
      read_register(ADDR_TILE_CYCLES, cycles);
      if (expected_trailers > 0 && (cycles[31:16] < cycles[15:0] || cycles[15:0] < 16'd1680))
-@@ -1059,7 +1161,7 @@
+@@ -1065,7 +1167,7 @@
          fail($sformatf("read of unaligned 0x%03h answered OKAY", ADDR_ID + 12'(offset)));
      end
      ahb_raw(1'b1, ADDR_NOISE_FLOOR, 32'h00005555, 3'd2, 1'b0, 1'b0);
@@ -227,7 +227,7 @@
      check_all_registers("after accesses that must have no effect");
      expect_register(ADDR_STATUS, STATUS_AFTER_RESET, 32'hFFFFFFFF, "after accesses that must have no effect");
  
-@@ -1151,7 +1253,7 @@
+@@ -1157,7 +1259,7 @@
      wait_irq(1'b1, "after TILE_DONE was enabled");
      write_register(ADDR_IRQ_STATUS, 32'h0);
      expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFFFFFF, "after a write of 0");
@@ -236,7 +236,7 @@
      expect_register(ADDR_IRQ_STATUS, 32'h1, 32'hFFFFFFFF, "after clearing other bits");
      write_register(ADDR_IRQ_STATUS, 32'h1);
      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "after clearing TILE_DONE");
-@@ -1204,7 +1306,7 @@
+@@ -1210,7 +1312,7 @@
      frame_tile = 1;
      check_counters(0, 0, 0);
      expect_register(ADDR_TILE_CYCLES, 32'(no_candidate_tile_cycles()), 32'hFFFFFFFF, "after COUNTER_CLEAR, the last tile without a candidate");
@@ -245,8 +245,8 @@
      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "after clearing every bit");
  
      context_name = "tile without extractions";
-@@ -1238,6 +1340,178 @@
-     check_counters(1, 1, 8);
+@@ -1250,6 +1352,178 @@
+     check_counters(1, 1, 4);
    endtask
  
 +  // RECOVERED on the first tile of the inexact case, sent alone
@@ -424,7 +424,7 @@
    // reset test
  
    logic source_stop = 1'b0;
-@@ -1279,10 +1553,11 @@
+@@ -1291,10 +1565,11 @@
      ahb_unlock();
      if (which == RESET_FABRIC) begin
        wait_irq(1'b1, "after hresetn with TILE_DONE set and enabled");
@@ -437,7 +437,7 @@
        write_register(ADDR_CTRL, 32'd1);
      end
    endtask
-@@ -1425,7 +1700,7 @@
+@@ -1437,7 +1712,7 @@
      framing_reset();
      expected_queue.delete();
      last_progress = clk_cycles;
@@ -446,7 +446,7 @@
      write_register(ADDR_CTRL, 32'd1);
      source_stop = 1'b0;
      fork
-@@ -1543,12 +1818,16 @@
+@@ -1561,12 +1836,16 @@
          run_case("saturation", GAP_BURSTS, READY_ALWAYS);
        end
        "recovery": begin

@@ -286,8 +286,10 @@ class TileProcessor:
                 if record is None:
                     break
                 row, drop = record
+                # a record needs its row only if it can hold a candidate stronger than the best entry
                 best = self.strongest_entry()
-                if best is not None and drop.amplitude < best.amplitude:
+                earliest = (drop.amplitude, -(WIDTH * row + drop.x_lo))
+                if best is not None and earliest <= best.strength:
                     break
                 charge = drop.x_hi - drop.x_lo + 1 + RECOVERY_OVERHEAD
                 if charge > config.recovery_budget - result.recovery:

@@ -582,6 +582,32 @@ def retest_case():
     return good_tiles_case("retest", config, tiles)
 
 
+# Four groups of four equal peaks, each cleared by one subtraction, and four single peaks in
+# later rows. Twenty equal candidates fill the table with the first sixteen, so the singles are
+# dropped into records whose amplitude ties the best entry.
+TIE_GROUPS = [(8, 5), (26, 5), (44, 5), (8, 14)]
+TIE_SINGLES = [(30, 22), (36, 24), (42, 26), (48, 28)]
+
+
+def equal_peaks_tile(amplitude):
+    cells = [[0] * model.WIDTH for _ in range(model.HEIGHT)]
+    tile = Tile(cells)
+    for x0, y0 in TIE_GROUPS:
+        for x, y in ((x0, y0), (x0 + 2, y0), (x0, y0 + 2), (x0 + 2, y0 + 2)):
+            cells[y][x] = amplitude
+            tile.targets.append((x, y, amplitude))
+    for x, y in TIE_SINGLES:
+        cells[y][x] = amplitude
+        tile.targets.append((x, y, amplitude))
+    return tile
+
+
+def ties_case():
+    config = model.Config(k_minus_1=3, template=[0xFFFF] * model.TEMPLATE_SIZE)
+    tiles = [equal_peaks_tile(0xFFFF), equal_peaks_tile(30000)]
+    return good_tiles_case("ties", config, tiles)
+
+
 def column_case():
     config = replace(WORKLOAD_CONFIG, template=column_template())
     return good_tiles_case("column", config, column_tiles(config.template))
@@ -745,6 +771,13 @@ def check_case(checks, case, result):
             peaks = [target[:2] for target in tile.targets if target[2] > 0x8000]
             checks.expect(detected(outcome)[:2] == peaks, f"{name} tile {index}: peaks {peaks} not found first")
 
+    elif name == "ties":
+        for index, (tile, outcome) in enumerate(zip(case.tiles, tiles)):
+            checks.expect(outcome.qualified == len(tile.targets),
+                          f"{name} tile {index}: {outcome.qualified} qualified, expected {len(tile.targets)}")
+            wanted = [(x, y) for x, y in TIE_GROUPS + TIE_SINGLES]
+            checks.expect(detected(outcome) == wanted, f"{name} tile {index}: detections {detected(outcome)}, expected {wanted}")
+
     elif name == "reset_after":
         checks.expect(case.reset_config and config == model.Config(), f"{name}: not the reset configuration")
         numbers = [(t.number, t.uncertain) for t in tiles]
@@ -754,7 +787,8 @@ def check_case(checks, case, result):
 
 
 CASES = [workload_case, random_case, edges_case, saturation_case, review_case, inexact_case,
-         framing_case, disable_case, backpressure_case, reset_after_case, retest_case, column_case]
+         framing_case, disable_case, backpressure_case, reset_after_case, retest_case, column_case,
+         ties_case]
 
 
 def write_case(case, result, folder):

@@ -117,6 +117,8 @@ module clean_engine #(
 
     // selection
     logic        need_recovery;
+    logic        pick_stronger;
+    logic        pick_tied_earlier;
     logic [6:0]  charge;
     logic [11:0] spent_after;
     logic        fits;
@@ -128,7 +130,11 @@ module clean_engine #(
     logic        recover;
     logic        select_peak;
 
-    assign need_recovery = recovery_on && pick_valid && (!best_valid || pick_amp >= best_amp);
+    // a record of the best entry's amplitude needs its row only if it can hold an earlier position,
+    // or a re-test could drop the same candidates again without progress
+    assign pick_stronger = pick_amp > best_amp;
+    assign pick_tied_earlier = pick_amp == best_amp && {pick_y, pick_x_lo} < {best_y, best_x};
+    assign need_recovery = recovery_on && pick_valid && (!best_valid || pick_stronger || pick_tied_earlier);
     assign charge = 7'(pick_x_hi - pick_x_lo) + 7'd1 + RECOVERY_OVERHEAD;
     assign spent_after = 12'(spent) + 12'(charge);
     assign fits = spent_after <= 12'(budget);

@@ -924,11 +924,17 @@ module cfar_tb;
     expect_register(address, shadow[address[11:2]], 32'hFFFFFFFF, "after a write");
   endtask
 
+  // four groups of four peaks at 2000, each inside one 9 x 9 region, and four single
+  // peaks at 1000 in later rows, which a full table drops
   function automatic logic [15:0] peak_cell(input int x, input int y);
-    if (y == 3 && x % 7 == 3 && x <= 59)
-      return 16'd1000;
-    if (y == 10 && x % 7 == 3 && x <= 52)
-      return 16'd1000;
+    int group_x [4] = '{8, 26, 44, 8};
+    int group_y [4] = '{5, 5, 5, 14};
+    for (int group = 0; group < 4; group++)
+      if ((x == group_x[group] || x == group_x[group] + 2) && (y == group_y[group] || y == group_y[group] + 2))
+        return 16'd2000;
+    for (int single = 0; single < 4; single++)
+      if (x == 30 + 6 * single && y == 22 + 2 * single)
+        return 16'd1000;
     return 16'd0;
   endfunction
 
@@ -1218,16 +1224,20 @@ module cfar_tb;
     expect_register(ADDR_TILE_CYCLES, 32'(NO_CANDIDATE_TILE_CYCLES_NO_EXTRACTION) << 16 | 32'(NO_CANDIDATE_TILE_CYCLES_NO_EXTRACTION),
                     32'hFFFFFFFF, "after a tile without a candidate and MAX_EXTRACT 0");
 
+    // Every coefficient 0xFFFF clears a group with one extraction. The table is empty after
+    // four, the records of the single peaks need a recovery, and a budget of 0 refuses it.
     context_name = "inexact tile";
+    for (int index = 0; index < 81; index++)
+      write_checked(ADDR_TEMPLATE + 12'(4 * index), 32'h0000FFFF);
     write_checked(ADDR_EXTRACT_CFG, 32'h00000008);
     write_register(ADDR_IRQ_ENABLE, 32'h8);
     write_register(ADDR_CTRL, 32'h3);
     expect_register(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "after COUNTER_CLEAR with ENABLE");
-    for (int index = 0; index < 8; index++)
-      expected_queue.push_back((64'd952 << 48) | (64'd1000 << 32) | (64'd1 << 30) | (64'(frame_tile) << 16)
-                               | (64'(index) << 13) | (64'd3 << 8) | 64'(3 + 7 * index));
+    for (int index = 0; index < 4; index++)
+      expected_queue.push_back((64'd1952 << 48) | (64'd2000 << 32) | (64'd1 << 30) | (64'(frame_tile) << 16)
+                               | (64'(index) << 13) | (64'(index == 3 ? 14 : 5) << 8) | 64'(index == 3 ? 8 : 8 + 18 * index));
     generate_trailers = 1'b0;
-    expected_queue.push_back((64'd17 << 32) | (64'd2 << 30) | (64'(frame_tile) << 16) | (64'd1 << 5) | 64'd8);
+    expected_queue.push_back((64'd20 << 32) | (64'd2 << 30) | (64'(frame_tile) << 16) | (64'd1 << 5) | 64'd4);
     @(posedge clk);
     send_tile(1'b1, 1024, 1'b1, 1'b0);
     end_input();
@@ -1235,7 +1245,9 @@ module cfar_tb;
     wait_irq(1'b1, "after an inexact tile");
     expect_register(ADDR_IRQ_STATUS, 32'h9, 32'hFFFFFFFF, "after an inexact tile");
     write_register(ADDR_CTRL, 32'd0);
-    check_counters(1, 1, 8);
+    for (int index = 0; index < 81; index++)
+      write_checked(ADDR_TEMPLATE + 12'(4 * index), index == 40 ? 32'h00008000 : 32'h00000000);
+    check_counters(1, 1, 4);
   endtask
 
   // reset test
@@ -1533,7 +1545,13 @@ module cfar_tb;
         read_register(ADDR_TILE_CYCLES, cycles);
         $display("FIGURE tile_cycles %0d", cycles[31:16]);
       end
-      "random": run_case("random", GAP_RANDOM, READY_RANDOM);
+      "random": begin
+        run_case("random", GAP_RANDOM, READY_RANDOM);
+        run_case("ties", GAP_RANDOM, READY_RANDOM);
+        if (expected_trailers == 0 || expected_detections != 8 * expected_trailers)
+          fail($sformatf("ties: expected.hex holds %0d detections in %0d tiles, where every tile needs eight",
+                         expected_detections, expected_trailers));
+      end
       "gaps": run_case("random", GAP_BURSTS, READY_ALWAYS);
       "backpressure": run_case("backpressure", GAP_RANDOM, READY_BACKPRESSURE);
       "framing": run_case("framing", GAP_RANDOM, READY_RANDOM);
