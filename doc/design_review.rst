@@ -488,3 +488,38 @@ function in the RTL patch.
      - The specification gives the groups as the script makes them.
      - specification, Spare cells
      - closed
+
+Recovery of equal amplitudes
+----------------------------
+
+A review of the recovery rule against the requirements after release 1.1
+worked tiles of equal peaks through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - Twenty qualified peaks of 65535 (four groups of four and four
+       singles in later rows, every TEMPLATE coefficient 0xFFFF): the
+       table keeps the first sixteen and the singles are dropped into
+       records that tie the best entry. Each recovery re-tests a single,
+       whose candidate is dropped again, so 15 recoveries spend 375 of
+       the 384 steps, INEXACT is set, and the tile reports four
+       detections of eight.
+     - high
+     - A record that ties the best entry needs its row only when its
+       earliest position, ``64 y + x_lo``, comes before the entry's, in
+       the specification, the model and the RTL of the base and of
+       revision 2. Every recovery then changes the table.
+     - case ``ties`` (the tile at 65535 and at 30000) in the bench's
+       random run, which requires eight detections in each tile
+     - closed: the random run fails on the old RTL at the fifth beat and
+       passes on the new one; every other case's expected beats are
+       unchanged

@@ -220,7 +220,7 @@ in run r32. Every scan output has a port buffer of its own, 11.5 to
    * - ``shift``
      - 1
      - 1
-     - 25 MHz on both, ``rst_n`` held high
+     - 25 MHz on both, ``rst_n`` and ``hresetn`` held high
    * - ``capture``
      - 0
      - 1
@@ -240,6 +240,9 @@ Patterns must follow these rules:
   8.18 ns at ss after the port, through the block's scan enable tree.
 - ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` reaches
   every core flip-flop directly and must stay high during shift.
+- ``hresetn`` is the asynchronous reset of the ``hclk`` chain's flip-flops
+  (the bridge's state and answer registers and the acknowledge and
+  interrupt synchronizers), so it must stay high during shift too.
 - A load takes 1,220 shift cycles. The ``hclk`` chain is full after 89.
 
 Power

@@ -182,8 +182,17 @@ number was uncertain carry the UNCERTAIN flag.
 
 ``s_axis_map_tready`` is high when the core domain is out of reset,
 CTRL.ENABLE is set, and either a half of the tile store is free to fill or
-the writer is discarding. Clearing ENABLE discards a partial tile (DISCARD
-event). After ENABLE is set again, the next beat is beat 0 of a new tile, so
+the writer is discarding. The writer forms it a cycle ahead, so while the
+other half is not free, ``tready`` is low in every second cycle while beat
+1,023 of a tile is awaited, and in the cycle after beat 1,023 is taken.
+This delays the last beat of a tile by one cycle at most.
+
+Clearing ENABLE discards a partial tile (DISCARD event). Because ``tready``
+is registered, a beat can still be accepted in the cycle after ENABLE is
+cleared. That beat is taken through the framing rules as part of the
+interrupted tile, so a beat 1,023 with ``tlast`` completes the tile, and
+only a tile that is still partial after it is discarded. After ENABLE is
+set again, the next beat is beat 0 of a new tile, so
 the rest of an interrupted tile is received as a short tile and dropped at
 its early ``tlast``. Clearing ENABLE also ends discarding, and leaves the
 tile number and UNCERTAIN as they are.
@@ -310,13 +319,18 @@ no effect.
      - RO
      - [0] ENABLE; [1] IDLE; [2] RECEIVING (a partial tile is held);
        [3] FULL_WAITING (a full half waits for processing); [4] PROCESSING;
-       [5] DISCARDING; [15:8] beats held in the report buffer, 0 to 128;
-       [25:16] tile number of the next tile to start; [26] UNCERTAIN
+       [5] DISCARDING; [15:8] beats held in the report buffer, 0 to 128,
+       counting every beat written and not yet taken by the output stream,
+       the beat presented on ``m_axis_det`` included; [25:16] tile number
+       of the tile being received, or of the next tile when no partial tile
+       is held (while discarding, the dropped tile's number, which the
+       ``tlast`` that ends the discarding advances); [26] UNCERTAIN
    * - 0x00C
      - IRQ_STATUS
      - RW1C
      - [0] TILE_DONE (a trailer was written); [1] FRAMING; [2] DISCARD;
-       [3] INEXACT (0)
+       [3] INEXACT, set in the cycle that a tile's recovery budget runs out,
+       before that tile's trailer and TILE_DONE (0)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -349,7 +363,8 @@ no effect.
    * - 0x044
      - TILES_DONE
      - RO
-     - trailers written
+     - trailers written, counted in the cycle that sets
+       IRQ_STATUS.TILE_DONE
    * - 0x048
      - DETECTIONS
      - RO
@@ -366,7 +381,9 @@ no effect.
      - TILE_CYCLES
      - RO
      - [15:0] cycles that the last tile held the processing half;
-       [31:16] the most of any tile since reset or COUNTER_CLEAR
+       [31:16] the most of any tile since reset or COUNTER_CLEAR. Both
+       fields saturate at 65,535, since a tile held by a stalled output can
+       exceed 16 bits (0)
    * - 0x100 + 4i
      - TEMPLATE[i]
      - CFG
@@ -392,7 +409,9 @@ Outcome of each access:
      - ERROR
    * - write to a CFG register while the block is not idle
      - ERROR, register unchanged
-   * - any access while the core domain is in reset
+   * - any access while the core domain is in reset, or whose address
+       phase ends within two ``clk`` cycles and three ``hclk`` cycles after
+       ``rst_n`` rises
      - ERROR
    * - every other access
      - OKAY
@@ -457,7 +476,10 @@ Resets
        edges after ``rst_n`` rises. The register slave stays responsive and
        answers ERROR to any access whose request is pending when it sees the
        core in reset, and to any access started while the core is in reset.
-       It sees the assertion within three ``hclk`` cycles.
+       It sees the assertion within three ``hclk`` cycles. It sees the
+       release through its synchronizer too, so an access whose address
+       phase ends within two ``clk`` cycles and three ``hclk`` cycles after
+       ``rst_n`` rises can still be answered ERROR, with no effect.
    * - ``hresetn`` alone
      - 8 ``hclk`` cycles and 8 ``clk`` cycles
      - The register slave returns to idle with ``hreadyout`` high and

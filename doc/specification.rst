@@ -131,10 +131,12 @@ For each tile, the table and the records are cleared, and then:
    with recovery, then selection.
 
    a. Recovery. Let ``R`` be the present record with the largest amplitude
-      (ties go to the lower row) and ``B`` the strongest entry. If ``R``
-      exists and the table is empty or ``R.amplitude >= B.C``, recovery
-      needs row ``R``. Its charge is ``R.x_hi - R.x_lo + 1 + 24`` window
-      steps. If the charge fits in what is left of RECOVERY_BUDGET, the
+      (ties go to the lower row) and ``B`` the strongest entry. The earliest
+      position that ``R`` can hold is ``64 R.y + R.x_lo``. If ``R`` exists
+      and the table is empty, or ``R.amplitude > B.C``, or the two are
+      equal and that position comes before ``B``'s (``64 B.y + B.x``),
+      recovery needs row ``R``. Its charge is ``R.x_hi - R.x_lo + 1 + 24``
+      window steps. If the charge fits in what is left of RECOVERY_BUDGET, the
       charge is spent, the record is cleared, the entries of row ``R`` in
       ``[x_lo, x_hi]`` are invalidated, the CUTs of that span are tested
       again in scan order, their candidates are offered, RECOVERED is set,
@@ -164,11 +166,16 @@ from the candidate's latest test, which equals the current cell value,
 because every cell that a subtraction can reach is tested again.
 
 Recovery makes the selection exact: the reported peak is always the
-strongest candidate of the current residual. Row spans are an upper bound
-of what was dropped, so a recovery may find nothing new. RECOVERY_BUDGET
-bounds the time that recovery can take in a tile, so that a line-rate stream
-is never held back (see the cycle budget). A tile whose budget runs out sets
-INEXACT, and its later selections take the strongest entry of the table.
+strongest candidate of the current residual. A record that ties ``B`` but
+can hold only positions after ``B`` holds no candidate stronger than ``B``,
+so it is not recovered, and a re-test of it could only drop the same
+candidates again. Row spans are an upper bound of what was dropped, so a
+recovery may find nothing new. RECOVERY_BUDGET bounds the charge of
+recovery in a tile. Each recovery takes 4 cycles beyond its charge, so
+recovery holds a tile at most RECOVERY_BUDGET plus 4 cycles for each
+recovery, and a line-rate stream is never held back (see the cycle
+budget). A tile whose budget runs out sets INEXACT, and its later
+selections take the strongest entry of the table.
 
 Template coefficients are unsigned with 15 fraction bits (0x8000 is 1.0).
 The residual of a tile lives in the tile store in place of the map and is
@@ -381,8 +388,9 @@ number of cycles, provided that the report buffer has room for its trailer.
      - 1,705
 
 With MAX_EXTRACT 0 no decision is made. The trailer follows the first cycle
-of settling, and the tile takes 1,703 cycles. The testbench checks both
-counts in TILE_CYCLES.
+of settling, so every tile takes 1,703 cycles, with or without
+candidates, provided that the report buffer has room for its trailer. The
+testbench checks both counts in TILE_CYCLES.
 
 Size and lane count
 ~~~~~~~~~~~~~~~~~~~
@@ -530,10 +538,12 @@ A tile arrives every 4,096 cycles at line rate (41 Mcells/s).
      - 8 x 225 = 1,800
    * - hand-over and trailer
      - 100
-   * - recovery, at most RECOVERY_BUDGET (reset value)
-     - 384
+   * - recovery, at most RECOVERY_BUDGET plus 4 cycles for each recovery;
+       at the reset value at most 15 recoveries fit, since each is charged
+       at least 25 window steps
+     - 384 + 15 x 4 = 444
    * - total
-     - 4,004
+     - 4,064
 
 The testbench's workload run prints ``FIGURE tile_cycles N``, the most
 cycles that any tile held the processing half (register TILE_CYCLES). The
