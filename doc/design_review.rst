@@ -428,8 +428,9 @@ requirements and the design of release 1.1 before the work began.
      - The kit-update ECO's sign-off runs at 5 threads, the metal change
        at 8 beside it, and the synthesis of revision 2 beside the flow.
      - ``make signoff`` wall time by stage, against 5 h 30 min
-     - open: the thread plan is in the Makefile; no recorded run of all
-       three layouts yet
+     - open: ``make signoff`` builds the base and the kit-update ECO
+       only, and the metal change runs as ``make signoff-metal`` outside
+       it, so the plan has no recorded run
 
 Revision 2 review
 -----------------

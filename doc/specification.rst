@@ -893,9 +893,9 @@ start.
 Spare cells
 -----------
 
-From release 1.2 the base layout carries 64 clusters of spare cells, so
-that a change of function after tape-out can be made in the metal layers
-alone. Every cluster holds the same cells:
+The base layout carries clusters of spare cells, so that a change of
+function after tape-out can be made in the metal layers alone. Every
+cluster holds the same cells:
 
 .. list-table::
    :header-rows: 1
@@ -938,17 +938,18 @@ alone. Every cluster holds the same cells:
      - 2
      - ``flop0``, ``flop1``
 
-Instances are named ``spare_<n>_<name>``. A cluster takes 156 um2, and the
-64 clusters take 960 cells and 10,010 um2, 1.5% of the cell area of release
-1.1. Spares are reported beside the cell count and are not part of the
+Instances are named ``spare_<n>_<name>``. A cluster takes 156 um2. The
+number of clusters follows the placement (see below). In run r38 the
+layout has 63 clusters of 945 cells and 9,853 um2, 1.5% of the cell area. Spares are reported beside the cell count and are not part of the
 function's size. None of their masters is banned by the kit update, and
 the mux, the o21ai and the a21oi make an AND or an OR with the cluster's
 tie cell, so a cluster can build any small function.
 
-Fifty clusters stand on a grid of 12 by 9 bins of about 210 x 210 um over
-the core. Each bin that holds at least 200 placed cells after global
+The grid clusters stand on a grid of 12 by 9 bins of about 210 x 210 um
+over the core. Each bin that holds at least 200 placed cells after global
 placement gets a cluster at the centroid of those cells, so the clusters
-follow the logic and stay out of the channels' empty ends. Fourteen more
+follow the logic and stay out of the channels' empty ends (49 bins in run
+r38). Fourteen more
 stand where a change of control logic is most likely, each group on a
 ring of 30 um round the centroid of the instances that it serves. The
 register slave's control lies in two places, so it has two groups of
@@ -956,8 +957,9 @@ four: one by its interrupt and write-strobe registers in the central band
 and one by its address and answer registers beside the bridge at the
 south edge. Four more stand by the CLEAN engine's control (its state,
 ``recovered`` and push registers) and two by the bridge
-(``u_ahb_bridge``), whose flip-flops are clocked by ``hclk``. No cluster lies inside a macro, its halo or a soft blockage, or
-within 30 um of a pin.
+(``u_ahb_bridge``), whose flip-flops are clocked by ``hclk``. No cluster
+lies inside a macro, its halo or a soft blockage, or within 30 um of a
+pin.
 
 ``flow/spare_cells.tcl`` makes the clusters in the hook after global
 placement, ahead of the scan stitch. Before global placement the placer's
@@ -1057,6 +1059,10 @@ in it, never every net (``route_keep_wires`` in ``flow/route_repair.tcl``).
 An antenna violation takes the nearest free spare diode. No cell is
 added, removed, moved or resized, and the script stops if one is. The
 fill stage then draws the metal fill again.
+
+The change is not part of ``make signoff``. ``make signoff-metal`` runs it
+on the kit-update ECO's layout in the build folder, then its sign-off and
+own checks.
 
 ``signoff/cfar_metal_eco.toml`` signs the layout off with the same limits
 and the updated kit, runs the revision-2 bench on the patched RTL and on
