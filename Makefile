@@ -347,6 +347,7 @@ eco: kit-update $(KIT_COPIES)
 	mkdir -p $(ECO_RESULTS_DIR)
 	cp $(RESULTS_DIR)/5_2_route.odb $(ECO_RESULTS_DIR)/5_2_route_start.odb
 	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS_DIR)/5_1_grt.sdc
+	cp $(RESULTS_DIR)/spare_cells.txt $(ECO_RESULTS_DIR)/spare_cells.txt
 	ECO_START=$(ECO_RESULTS_DIR)/5_2_route_start.odb ECO_OUT=$(ECO_RESULTS_DIR)/5_2_route_replaced.odb \
 		ECO_REPLACED=$(ECO_RESULTS_DIR)/replaced_cells.txt BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
 		UPDATED_LIB=$(KIT_UPDATE_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib SRAM_LIB=$(KIT_COPY_DIR)/$(SRAM)_TT_1p8V_25C.lib \

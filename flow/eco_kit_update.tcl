@@ -59,6 +59,7 @@ report_repair_state "after the replacement"
 repair_round 1 $replaced
 read_extracted 5_2_route_eco_1
 repair_rounds 1
+source flow/spare_status.tcl
 
 # macros stay, banned cells are gone
 foreach inst [$block getInsts] {

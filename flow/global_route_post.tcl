@@ -1,3 +1,5 @@
+source flow/spare_status.tcl
+
 global_route -start_incremental
 
 # clock pins with a slow edge or an early clock, and the reset removal
