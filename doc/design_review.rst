@@ -515,12 +515,31 @@ worked tiles of equal peaks through it.
        the 384 steps, INEXACT is set, and the tile reports four
        detections of eight.
      - high
-     - A record that ties the best entry needs its row only when its
-       earliest position, ``64 y + x_lo``, comes before the entry's, in
-       the specification, the model and the RTL of the base and of
-       revision 2. Every recovery then changes the table.
-     - case ``ties`` (the tile at 65535 and at 30000) in the bench's
+     - A record keeps the column of its strongest candidate (``x_top``,
+       the earliest on equal amplitude), and a record that ties the best
+       entry needs its row only when ``64 y + x_top`` comes before the
+       entry's position, in the specification, the model and the RTL of
+       the base and of revision 2.
+     - case ``ties`` (tiles 0 and 1, at 65535 and at 30000) in the bench's
        random run, which requires eight detections in each tile
-     - closed: the random run fails on the old RTL at the fifth beat and
-       passes on the new one; every other case's expected beats are
-       unchanged
+     - closed: the random run fails on the RTL without the rule at the
+       fifth beat and passes on the RTL with it
+   * - E2
+     - A weaker candidate at (2,10) enters the table, sixteen equal peaks
+       in row 10 fill it and evict it, and the equal peak at (50,10) is
+       dropped behind them (every TEMPLATE coefficient 0xFFFF). With the
+       tie test on the record's ``x_lo``, which comes from the weaker
+       candidate, the record of row 10 ties the best entry (6,10) at an
+       earlier position, and each re-test rebuilds the same table and
+       record: five recoveries spend 365 steps, INEXACT is set, and the
+       tile reports six detections of eight, leaving (50,10) and (30,20).
+     - high
+     - The tie test compares the position of the record's strongest
+       candidate (``x_top``, as in E1) in place of ``x_lo``; ``x_lo`` and
+       ``x_hi`` still give the span that a recovery re-tests.
+     - case ``ties`` (tiles 2 and 3, at 2000 over 1000 and at 65535 over
+       30000) in the bench's random run
+     - closed: the model with the ``x_lo`` test fails the case generator's
+       check on tiles 2 and 3 (six detections, INEXACT); the model and the
+       RTL with ``x_top`` give eight detections, RECOVERY 98; every other
+       case's expected beats are unchanged

@@ -110,10 +110,13 @@ The table holds at most 16 candidates. A candidate is offered as follows:
    and the other is kept.
 
 A dropped candidate updates the drop record of its row ``y``. Each interior
-row has a record ``(present, amplitude, x_lo, x_hi)``: present is set, the
-amplitude becomes the larger of the two, and ``x_lo`` and ``x_hi`` widen to
-include the candidate's ``x``. A record that was not present takes the
-candidate's amplitude and ``x_lo = x_hi = x``. Drops in the pass, in
+row has a record ``(present, amplitude, x_top, x_lo, x_hi)``: present is
+set; if the candidate's amplitude is larger than the record's, or equal with
+``x < x_top``, the record takes its amplitude and ``x_top = x``; and
+``x_lo`` and ``x_hi`` widen to include the candidate's ``x``. A record that
+was not present takes the candidate's amplitude and
+``x_top = x_lo = x_hi = x``. So ``x_top`` is the column of the record's
+strongest candidate, the earliest one on equal amplitude. Drops in the pass, in
 recoveries and in re-tests all update the records, so a record that was just
 cleared can come back.
 
@@ -131,10 +134,10 @@ For each tile, the table and the records are cleared, and then:
    with recovery, then selection.
 
    a. Recovery. Let ``R`` be the present record with the largest amplitude
-      (ties go to the lower row) and ``B`` the strongest entry. The earliest
-      position that ``R`` can hold is ``64 R.y + R.x_lo``. If ``R`` exists
-      and the table is empty, or ``R.amplitude > B.C``, or the two are
-      equal and that position comes before ``B``'s (``64 B.y + B.x``),
+      (ties go to the lower row) and ``B`` the strongest entry. The position
+      of ``R``'s strongest candidate is ``64 R.y + R.x_top``. If ``R``
+      exists and the table is empty, or ``R.amplitude > B.C``, or the two
+      are equal and that position comes before ``B``'s (``64 B.y + B.x``),
       recovery needs row ``R``. Its charge is ``R.x_hi - R.x_lo + 1 + 24``
       window steps. If the charge fits in what is left of RECOVERY_BUDGET, the
       charge is spent, the record is cleared, the entries of row ``R`` in
@@ -166,10 +169,10 @@ from the candidate's latest test, which equals the current cell value,
 because every cell that a subtraction can reach is tested again.
 
 Recovery makes the selection exact: the reported peak is always the
-strongest candidate of the current residual. A record that ties ``B`` but
-can hold only positions after ``B`` holds no candidate stronger than ``B``,
-so it is not recovered, and a re-test of it could only drop the same
-candidates again. Row spans are an upper bound of what was dropped, so a
+strongest candidate of the current residual. A record that ties ``B``, with
+its strongest candidate after ``B``, holds no candidate stronger than ``B``,
+since cell values only fall, so it is not recovered; it is judged again
+before the next selection. Row spans are an upper bound of what was dropped, so a
 recovery may find nothing new. RECOVERY_BUDGET bounds the charge of
 recovery in a tile. Each recovery takes 4 cycles beyond its charge, so
 recovery holds a tile at most RECOVERY_BUDGET plus 4 cycles for each

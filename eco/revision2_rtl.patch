@@ -71,7 +71,7 @@
                      read_data[3:0] = k_minus_1;
 --- a/rtl/cfar_top.sv
 +++ b/rtl/cfar_top.sv
-@@ -375,6 +375,7 @@
+@@ -377,6 +377,7 @@
      logic        ev_tile_done;
      logic        ev_detection;
      logic        ev_inexact;
@@ -79,7 +79,7 @@
      logic        tile_cycles_valid;
      logic [15:0] tile_cycles;
  
-@@ -440,6 +441,7 @@
+@@ -443,6 +444,7 @@
          .ev_tile_done      (ev_tile_done),
          .ev_detection      (ev_detection),
          .ev_inexact        (ev_inexact),
@@ -87,7 +87,7 @@
          .tile_cycles_valid (tile_cycles_valid),
          .tile_cycles       (tile_cycles)
      );
-@@ -496,6 +498,7 @@
+@@ -499,6 +501,7 @@
          .ev_tile_done      (ev_tile_done),
          .ev_detection      (ev_detection),
          .ev_inexact        (ev_inexact),
@@ -97,7 +97,7 @@
          .core_irq          (core_irq)
 --- a/rtl/clean_engine.sv
 +++ b/rtl/clean_engine.sv
-@@ -71,6 +71,7 @@
+@@ -72,6 +72,7 @@
      output logic              ev_tile_done,
      output logic              ev_detection,
      output logic              ev_inexact,
@@ -105,7 +105,7 @@
      output logic              tile_cycles_valid,
      output logic [15:0]       tile_cycles
  );
-@@ -107,7 +108,6 @@
+@@ -108,7 +109,6 @@
      logic [3:0]  extracted;
      logic [10:0] qualified;
      logic [10:0] spent;

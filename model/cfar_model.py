@@ -113,6 +113,8 @@ class DropRecord:
     amplitude: int
     x_lo: int
     x_hi: int
+    # column of the strongest dropped candidate, the earliest one on equal amplitude
+    x_top: int
 
 
 @dataclass
@@ -216,9 +218,11 @@ class TileProcessor:
             self.dropping.append(candidate)
         record = self.records.get(candidate.y)
         if record is None:
-            self.records[candidate.y] = DropRecord(candidate.amplitude, candidate.x, candidate.x)
+            self.records[candidate.y] = DropRecord(candidate.amplitude, candidate.x, candidate.x, candidate.x)
         else:
-            record.amplitude = max(record.amplitude, candidate.amplitude)
+            if (candidate.amplitude, -candidate.x) > (record.amplitude, -record.x_top):
+                record.amplitude = candidate.amplitude
+                record.x_top = candidate.x
             record.x_lo = min(record.x_lo, candidate.x)
             record.x_hi = max(record.x_hi, candidate.x)
 
@@ -286,10 +290,10 @@ class TileProcessor:
                 if record is None:
                     break
                 row, drop = record
-                # a record needs its row only if it can hold a candidate stronger than the best entry
+                # a record needs its row only if its strongest candidate is stronger than the best entry
                 best = self.strongest_entry()
-                earliest = (drop.amplitude, -(WIDTH * row + drop.x_lo))
-                if best is not None and earliest <= best.strength:
+                strongest = (drop.amplitude, -(WIDTH * row + drop.x_top))
+                if best is not None and strongest <= best.strength:
                     break
                 charge = drop.x_hi - drop.x_lo + 1 + RECOVERY_OVERHEAD
                 if charge > config.recovery_budget - result.recovery:

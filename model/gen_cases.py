@@ -602,10 +602,35 @@ def equal_peaks_tile(amplitude):
     return tile
 
 
+# Sixteen equal peaks in row 10 fill the table after a weaker candidate at (2,10), which the
+# sixteenth evicts; the equal peak at (50,10) is dropped behind them. The record of row 10 then
+# spans from the weaker candidate, while its strongest candidate lies after the best entry.
+ROW_TIE_WEAK = (2, 10)
+ROW_TIE_PEAKS = [(x, 10) for x in range(6, 37, 2)] + [(50, 10), (30, 20)]
+ROW_TIE_DETECTIONS = [(x, 10) for x in range(6, 37, 6)] + [(50, 10), (30, 20)]
+
+
+def row_tie_tile(amplitude, weak):
+    cells = [[0] * model.WIDTH for _ in range(model.HEIGHT)]
+    tile = Tile(cells)
+    x, y = ROW_TIE_WEAK
+    cells[y][x] = weak
+    tile.targets.append((x, y, weak))
+    for x, y in ROW_TIE_PEAKS:
+        cells[y][x] = amplitude
+        tile.targets.append((x, y, amplitude))
+    return tile
+
+
 def ties_case():
     config = model.Config(k_minus_1=3, template=[0xFFFF] * model.TEMPLATE_SIZE)
-    tiles = [equal_peaks_tile(0xFFFF), equal_peaks_tile(30000)]
+    tiles = [equal_peaks_tile(0xFFFF), equal_peaks_tile(30000),
+             row_tie_tile(2000, 1000), row_tie_tile(0xFFFF, 30000)]
     return good_tiles_case("ties", config, tiles)
+
+
+def ties_detections(index):
+    return TIE_GROUPS + TIE_SINGLES if index < 2 else ROW_TIE_DETECTIONS
 
 
 def column_case():
@@ -775,7 +800,8 @@ def check_case(checks, case, result):
         for index, (tile, outcome) in enumerate(zip(case.tiles, tiles)):
             checks.expect(outcome.qualified == len(tile.targets),
                           f"{name} tile {index}: {outcome.qualified} qualified, expected {len(tile.targets)}")
-            wanted = [(x, y) for x, y in TIE_GROUPS + TIE_SINGLES]
+            wanted = ties_detections(index)
+            checks.expect(not outcome.inexact, f"{name} tile {index}: INEXACT set")
             checks.expect(detected(outcome) == wanted, f"{name} tile {index}: detections {detected(outcome)}, expected {wanted}")
 
     elif name == "reset_after":

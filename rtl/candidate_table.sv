@@ -32,6 +32,7 @@ module candidate_table (
     output logic [4:0]  pick_y,
     output logic [5:0]  pick_x_lo,
     output logic [5:0]  pick_x_hi,
+    output logic [5:0]  pick_x_top,
     output logic [15:0] pick_amp
 );
 
@@ -253,11 +254,13 @@ module candidate_table (
     assign best_amp = entry[0].amp;
     assign best_margin = entry[0].margin;
 
-    // drop records
+    // drop records: the strongest dropped amplitude of a row, the column of its earliest
+    // candidate (x_top) and the span of every dropped candidate
     logic [ROW_LAST:ROW_FIRST] record_present;
     logic [15:0]               record_amp [ROW_FIRST:ROW_LAST];
     logic [5:0]                record_x_lo [ROW_FIRST:ROW_LAST];
     logic [5:0]                record_x_hi [ROW_FIRST:ROW_LAST];
+    logic [5:0]                record_x_top [ROW_FIRST:ROW_LAST];
 
     // A record clear also cancels the drops still in flight to that row, since their
     // effect on the record would be erased by it anyway.
@@ -297,6 +300,7 @@ module candidate_table (
     logic [15:0] stored_amp;
     logic [5:0]  stored_x_lo;
     logic [5:0]  stored_x_hi;
+    logic [5:0]  stored_x_top;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -314,6 +318,7 @@ module candidate_table (
         stored_amp <= record_amp[drop_y];
         stored_x_lo <= record_x_lo[drop_y];
         stored_x_hi <= record_x_hi[drop_y];
+        stored_x_top <= record_x_top[drop_y];
     end
 
     // The record written in the previous cycle is forwarded to a read of the same row, because
@@ -323,13 +328,16 @@ module candidate_table (
     logic [15:0] last_amp;
     logic [5:0]  last_x_lo;
     logic [5:0]  last_x_hi;
+    logic [5:0]  last_x_top;
     logic        base_present;
     logic [15:0] base_amp;
     logic [5:0]  base_x_lo;
     logic [5:0]  base_x_hi;
+    logic [5:0]  base_x_top;
     logic [15:0] merge_amp;
     logic [5:0]  merge_x_lo;
     logic [5:0]  merge_x_hi;
+    logic [5:0]  merge_x_top;
 
     always_comb begin
         if (forward) begin
@@ -337,18 +345,22 @@ module candidate_table (
             base_amp = last_amp;
             base_x_lo = last_x_lo;
             base_x_hi = last_x_hi;
+            base_x_top = last_x_top;
         end else begin
             base_present = stored_present;
             base_amp = stored_amp;
             base_x_lo = stored_x_lo;
             base_x_hi = stored_x_hi;
+            base_x_top = stored_x_top;
         end
 
         merge_amp = base_amp;
         merge_x_lo = base_x_lo;
         merge_x_hi = base_x_hi;
-        if (!base_present || read_amp > base_amp) begin
+        merge_x_top = base_x_top;
+        if (!base_present || {read_amp, ~read_x} > {base_amp, ~base_x_top}) begin
             merge_amp = read_amp;
+            merge_x_top = read_x;
         end
         if (!base_present || read_x < base_x_lo) begin
             merge_x_lo = read_x;
@@ -370,6 +382,7 @@ module candidate_table (
         last_amp <= merge_amp;
         last_x_lo <= merge_x_lo;
         last_x_hi <= merge_x_hi;
+        last_x_top <= merge_x_top;
     end
 
     // record write
@@ -395,6 +408,7 @@ module candidate_table (
                 record_amp[row] <= merge_amp;
                 record_x_lo[row] <= merge_x_lo;
                 record_x_hi[row] <= merge_x_hi;
+                record_x_top[row] <= merge_x_top;
             end
         end
     end
@@ -520,6 +534,7 @@ module candidate_table (
     always_ff @(posedge gated_clk) begin
         pick_x_lo <= record_x_lo[pick_y];
         pick_x_hi <= record_x_hi[pick_y];
+        pick_x_top <= record_x_top[pick_y];
     end
 
     // settling

@@ -325,6 +325,7 @@ module cfar_top #(
     logic [4:0]  pick_y;
     logic [5:0]  pick_x_lo;
     logic [5:0]  pick_x_hi;
+    logic [5:0]  pick_x_top;
     logic [15:0] pick_amp;
 
     candidate_table u_candidate_table (
@@ -354,6 +355,7 @@ module cfar_top #(
         .pick_y         (pick_y),
         .pick_x_lo      (pick_x_lo),
         .pick_x_hi      (pick_x_hi),
+        .pick_x_top     (pick_x_top),
         .pick_amp       (pick_amp)
     );
 
@@ -431,6 +433,7 @@ module cfar_top #(
         .pick_y            (pick_y),
         .pick_x_lo         (pick_x_lo),
         .pick_x_hi         (pick_x_hi),
+        .pick_x_top        (pick_x_top),
         .pick_amp          (pick_amp),
         .coef              (coef),
         .push_valid        (push_valid),

@@ -59,6 +59,7 @@ module clean_engine #(
     input  logic [4:0]        pick_y,
     input  logic [5:0]        pick_x_lo,
     input  logic [5:0]        pick_x_hi,
+    input  logic [5:0]        pick_x_top,
     input  logic [15:0]       pick_amp,
 
     input  logic [80:0][15:0] coef,
@@ -130,10 +131,10 @@ module clean_engine #(
     logic        recover;
     logic        select_peak;
 
-    // a record of the best entry's amplitude needs its row only if it can hold an earlier position,
-    // or a re-test could drop the same candidates again without progress
+    // a record of the best entry's amplitude needs its row only if its strongest candidate lies
+    // before the best entry, or a re-test could drop the same candidates again without progress
     assign pick_stronger = pick_amp > best_amp;
-    assign pick_tied_earlier = pick_amp == best_amp && {pick_y, pick_x_lo} < {best_y, best_x};
+    assign pick_tied_earlier = pick_amp == best_amp && {pick_y, pick_x_top} < {best_y, best_x};
     assign need_recovery = recovery_on && pick_valid && (!best_valid || pick_stronger || pick_tied_earlier);
     assign charge = 7'(pick_x_hi - pick_x_lo) + 7'd1 + RECOVERY_OVERHEAD;
     assign spent_after = 12'(spent) + 12'(charge);
