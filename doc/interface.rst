@@ -184,7 +184,8 @@ number was uncertain carry the UNCERTAIN flag.
 CTRL.ENABLE is set, and either a half of the tile store is free to fill or
 the writer is discarding. The writer forms it a cycle ahead, so while the
 other half is not free, ``tready`` is low in every second cycle while beat
-1,023 of a tile is awaited, and in the cycle after beat 1,023 is taken.
+1,023 of a tile is awaited, and in the cycle after the beat that comes in
+the place of beat 1,023 is taken, whatever its ``tuser`` and ``tlast``.
 This delays the last beat of a tile by one cycle at most.
 
 Clearing ENABLE discards a partial tile (DISCARD event). Because ``tready``
