@@ -6,9 +6,10 @@ nine sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. It is placed between
 the range-Doppler processor (west) and the tracking DSP (east), with its
 register port, clocks, resets and scan ports facing the fabric to the
 south. Its ports and their behaviour are specified in the interface
-document. Figures below come from run r32 (commit ef4838e, version 1.1),
-unless another run is named, and its hand-off views read back 14 of 14.
-Version 1.0 (run r30) has the same outline, pins and ports.
+document. Figures below come from run r40 (commit cd768b2, the present
+design), unless another run is named, and its hand-off views read back 14
+of 14. Versions 1.0 and 1.1 (runs r30 and r32) have the same outline, pins
+and ports.
 
 Views
 -----
@@ -90,29 +91,30 @@ Clocks
      - notes
    * - ``clk``
      - 82 MHz
-     - 3.033 / 1.714 / 1.167 ns
+     - 2.999 / 1.725 / 1.183 ns
      - core clock, enters at the south centre
    * - ``hclk``
      - 50 MHz
-     - 1.098 / 0.621 / 0.421 ns
+     - 1.074 / 0.607 / 0.412 ns
      - fabric clock, asynchronous to ``clk``
 
 Insertion delay is the largest latency from the port to a register or
 SRAM clock pin, with the 5% late derate, measured by
-``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r32, the
+``scripts/insertion_delay.tcl`` on sign-off's parasitics of run r40, the
 larger of the rising and falling edges. The target is 3.5 ns on each clock
-at every corner, and both clocks meet it. The timing models of run r32
+at every corner, and both clocks meet it. The timing models of run r40
 (``make handoff``) give the spread of the tree as their clock tree path,
-without derate and with an ideal edge at the port: ``clk`` from 1.777 to
-2.610 ns at ss, 1.003 to 1.466 ns at tt and 0.681 to 0.979 ns at ff, and
-``hclk`` from 0.637 to 0.857, 0.366 to 0.490 and 0.250 to 0.335 ns. The chip's clock tree must
+without derate and with an ideal edge at the port, for the rising edge:
+``clk`` from 1.699 to 2.615 ns at ss, 0.975 to 1.487 ns at tt and 0.666
+to 0.995 ns at ff, and ``hclk`` from 0.609 to 0.841, 0.350 to 0.481 and
+0.240 to 0.329 ns. The chip's clock tree must
 deliver the neighbours' clocks with the block's insertion delay, because
 the port budgets count from the block's registers.
 
-On the kit-update ECO's layout of run r32, with the updated extraction
-rules, the insertion delay is 3.087 / 1.748 / 1.189 ns for ``clk`` and
-1.117 / 0.632 / 0.428 ns for ``hclk`` at ss / tt / ff, and the port skew
-of ``clk`` 0.393 ns at ss. A chip built with the updated kit balances
+On the kit-update ECO's layout of run r40, with the updated extraction
+rules, the insertion delay is 3.061 / 1.757 / 1.202 ns for ``clk`` and
+1.094 / 0.619 / 0.420 ns for ``hclk`` at ss / tt / ff, and the port skew
+of ``clk`` 0.451 ns at ss in ``func``. A chip built with the updated kit balances
 against these figures.
 
 Port budgets
@@ -120,8 +122,8 @@ Port budgets
 
 Every input and output delay counts from the clock edge at one register of
 the block whose latency is nearest the mean of its tree at every corner.
-In run r32 these are ``u_clean_engine/g_lane[0].product_sum[8]$_DFF_P_/CLK``
-for ``clk`` and ``u_ahb_bridge/req_wdata[26]$_DFFE_PP_/CLK`` for ``hclk``, named
+In run r40 these are ``u_clean_engine/g_lane[0].product_sum[15]$_DFF_P_/CLK``
+for ``clk`` and ``u_ahb_bridge/req_wdata[1]$_DFFE_PP_/CLK`` for ``hclk``, named
 in the hand-off SDC by ``-reference_pin``. The delays below are the time taken
 outside the block, with 0 ns as the hold budget.
 
@@ -200,10 +202,10 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop in eight chains, seven on ``clk`` with
-1,219 to 1,220 flip-flops each (``scan_in[6:0]`` to ``scan_out[6:0]``) and
-one on ``hclk`` with 89 (``scan_in[7]`` to ``scan_out[7]``), 8,627 in all
-in run r32. Every scan output has a port buffer of its own, 11.5 to
-22.0 um from its pin in run r32.
+1,263 to 1,264 flip-flops each (``scan_in[6:0]`` to ``scan_out[6:0]``) and
+one on ``hclk`` with 93 (``scan_in[7]`` to ``scan_out[7]``), 8,939 in all
+in run r40, the spare flip-flops included. Every scan output has a port
+buffer of its own, 14.2 to 28.9 um from its pin in run r40.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +260,10 @@ chip's grid feeds the block.
 
 Static IR drop inside the block is held to 3% of the supply on each rail,
 with 10 mW in each SRAM and fed at the met5 strap ends on the west and east
-edges. Run r32 read 0.42% (7.49 mV). The chip's drop up to the block's
+edges. Run r40 read 0.43% (7.69 mV). The chip's drop up to the block's
 edge adds to the block's own, so the chip's limit must be shared between
-the two levels. Power on the sustained workload was 175.4 mW at tt,
-118.4 mW of it in the SRAMs and 29.5 mW in the clock (run r32).
+the two levels. Power on the sustained workload was 178.2 mW at tt,
+118.4 mW of it in the SRAMs and 31.6 mW in the clock (run r40).
 
 Estimates
 ---------
@@ -502,7 +504,9 @@ Revision 2
 Revision 2 is the tape-out layout with a change of metal layers only
 (specification, Metal-only change). Its ports, pins, abstract, clock
 latencies, port budgets and power are those of the kit-update ECO. The
-register map differs in three places:
+change was made on the kit-update ECO of run r35 (run r37) and has not
+been made on the present layout. The register map differs in three
+places:
 
 .. list-table::
    :header-rows: 1

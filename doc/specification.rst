@@ -455,7 +455,7 @@ budget.
      - 4,096
 
 ``LANES`` is 4. Both counts are well above the plan. The candidate table
-holds about 1,500 bits of state (16 entries and 28 drop records) where the
+holds about 1,700 bits of state (16 entries and 28 drop records) where the
 plan counted only the entries, and the qualifier has three 16 x 8
 multiplies.
 
@@ -471,38 +471,46 @@ with the other its Doppler rise test is a chain of 19 cells and missed by
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - unit
      - delay script (1.0)
      - ``&nf`` script
      - release 1.1
+     - current (run r40)
    * - ``clean_engine``
      - 15,783
      - 9,270
      - 9,270
+     - 9,454
    * - ``os_sorter``
      - 14,718
+     - 8,881
      - 8,881
      - 8,881
    * - ``candidate_table``
      - 14,309
      - 9,936
      - 9,936
+     - 10,436
    * - ``peak_qualifier``
      - 5,807
      - 2,865
      - 5,807
+     - 5,807
    * - ``cfar_regs``
      - 5,607
+     - 2,417
      - 2,417
      - 2,417
    * - ``window_former``
      - 4,289
      - 2,694
      - 2,694
+     - 2,728
    * - ``cfar_threshold``
      - 2,310
+     - 1,127
      - 1,127
      - 1,127
    * - ``tile_store``, ``psf_template``, ``report_buffer``,
@@ -510,14 +518,17 @@ with the other its Doppler rise test is a chain of 19 cells and missed by
      - 5,289
      - 3,951
      - 3,951
+     - 3,951
    * - total
      - 68,112
      - 41,141
      - 44,083
+     - 44,801
    * - standard-cell area, um2
      - 474,461
      - 444,840
      - 451,835
+     - 460,797
 
 The count stays about 1.2 times the planned 37,000 in synthesis, and the
 cells added in placement (taps, buffers, diodes and cloned clock gates)
@@ -942,8 +953,8 @@ cluster holds the same cells:
      - ``flop0``, ``flop1``
 
 Instances are named ``spare_<n>_<name>``. A cluster takes 156 um2. The
-number of clusters follows the placement (see below). In run r38 the
-layout has 63 clusters of 945 cells and 9,853 um2, 1.5% of the cell area. Spares are reported beside the cell count and are not part of the
+number of clusters follows the placement (see below). In run r40 the
+layout has 63 clusters of 945 cells and 9,853 um2, 1.4% of the cell area. Spares are reported beside the cell count and are not part of the
 function's size. None of their masters is banned by the kit update, and
 the mux, the o21ai and the a21oi make an AND or an OR with the cluster's
 tie cell, so a cluster can build any small function.
@@ -952,7 +963,7 @@ The grid clusters stand on a grid of 12 by 9 bins of about 210 x 210 um
 over the core. Each bin that holds at least 200 placed cells after global
 placement gets a cluster at the centroid of those cells, so the clusters
 follow the logic and stay out of the channels' empty ends (49 bins in run
-r38). Fourteen more
+r40). Fourteen more
 stand where a change of control logic is most likely, each group on a
 ring of 30 um round the centroid of the instances that it serves. The
 register slave's control lies in two places, so it has two groups of

@@ -514,12 +514,46 @@ Area is the standard-cell area without taps.
      - n/a
      - 0
      - n/a
+   * - r38
+     - 75f2324
+     - ``make signoff`` with the recovery rule for equal amplitudes (record
+       r38): SIGNOFF PASS on ``signoff/cfar.toml``, 29 passed; floorplan
+       check missed one spare flop left PLACED; kit-update ECO stopped on
+       a padding check
+     - +0.301 (sign-off, ``func``, ss)
+     - 0
+     - +0.103 at ff
+     - 0
+     - 0
+     - 686,472
+   * - r39
+     - 90c491c
+     - the kit-update ECO of r38's base again (record r38): SIGNOFF PASS on
+       ``signoff/cfar_eco.toml``, 30 passed, every own check passing
+     - +0.220 (sign-off, ``func``, ss)
+     - 0
+     - +0.100 at ff
+     - 0
+     - 0
+     - 701,912
+   * - r40
+     - cd768b2
+     - ``make signoff`` with the tie test on the record's strongest
+       candidate (record r40): SIGNOFF PASS on ``signoff/cfar.toml``, 29
+       passed, and on ``signoff/cfar_eco.toml``, 30 passed (ECO
+       +0.249 / +0.105 ns), every own check passing
+     - +0.474 (sign-off, ``func``, ss)
+     - 0
+     - +0.105 at ff
+     - 0
+     - 0
+     - 699,965
 
 Records: ``r02_lanes.rst``, ``r03_r04_mapping.rst``,
 ``r05_area_mapping_placed.rst``, ``r06_placed.rst``, ``r07_clock_tree.rst``, ``r08_routing.rst``, ``r09_routing.rst``,
 ``r10_routing.rst``, ``r11_signoff.rst``, ``r13_repair.rst``, ``r14_routed_repair.rst``, ``r15_signoff.rst``,
 ``r16_routed_repair_trials.rst``, ``r17_signoff.rst``, ``r18_routed_repair_full_route.rst``,
-``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``, ``r28_signoff.rst``, ``r29_signoff.rst``, ``r30_signoff.rst``, ``r31_mapping_trials.rst``, ``r32_signoff.rst``, ``r33_signoff.rst``, ``r34_spare_cells_placed.rst``, ``r35_spare_base_signoff.rst``, ``r36_metal_eco_trial.rst``, ``r37_metal_eco_tapeout.rst``. r01 ran on RTL whose
+``r19_eco_kit_update.rst``, ``r20_clock_tree_trials.rst``, ``r21_incremental_route_repair.rst``, ``r22_ci_time.rst``, ``r23_cloned_gates_full_run.rst``, ``r24_handoff_views.rst``, ``r25_clock_tree_third.rst``, ``r26_clock_tree_by_location.rst``, ``r27_signoff.rst``, ``r28_signoff.rst``, ``r29_signoff.rst``, ``r30_signoff.rst``, ``r31_mapping_trials.rst``, ``r32_signoff.rst``, ``r33_signoff.rst``, ``r34_spare_cells_placed.rst``, ``r35_spare_base_signoff.rst``, ``r36_metal_eco_trial.rst``, ``r37_metal_eco_tapeout.rst``, ``r38_recovery_ties_signoff.rst``, ``r40_signoff.rst``. r01 ran on RTL whose
 processing core was still being written, and its database was not kept;
 its figures come from that run's log at the time. Synthesis areas of r02,
 r03 and r04 are those of the synthesized netlist, the others of the placed
