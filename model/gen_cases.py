@@ -589,17 +589,19 @@ TIE_GROUPS = [(8, 5), (26, 5), (44, 5), (8, 14)]
 TIE_SINGLES = [(30, 22), (36, 24), (42, 26), (48, 28)]
 
 
-def equal_peaks_tile(amplitude):
+def peaks_tile(peaks):
     cells = [[0] * model.WIDTH for _ in range(model.HEIGHT)]
     tile = Tile(cells)
-    for x0, y0 in TIE_GROUPS:
-        for x, y in ((x0, y0), (x0 + 2, y0), (x0, y0 + 2), (x0 + 2, y0 + 2)):
-            cells[y][x] = amplitude
-            tile.targets.append((x, y, amplitude))
-    for x, y in TIE_SINGLES:
+    for x, y, amplitude in peaks:
         cells[y][x] = amplitude
         tile.targets.append((x, y, amplitude))
     return tile
+
+
+def equal_peaks_tile(amplitude):
+    groups = [(x, y) for x0, y0 in TIE_GROUPS
+              for x, y in ((x0, y0), (x0 + 2, y0), (x0, y0 + 2), (x0 + 2, y0 + 2))]
+    return peaks_tile([(x, y, amplitude) for x, y in groups + TIE_SINGLES])
 
 
 # Sixteen equal peaks in row 10 fill the table after a weaker candidate at (2,10), which the
@@ -611,15 +613,7 @@ ROW_TIE_DETECTIONS = [(x, 10) for x in range(6, 37, 6)] + [(50, 10), (30, 20)]
 
 
 def row_tie_tile(amplitude, weak):
-    cells = [[0] * model.WIDTH for _ in range(model.HEIGHT)]
-    tile = Tile(cells)
-    x, y = ROW_TIE_WEAK
-    cells[y][x] = weak
-    tile.targets.append((x, y, weak))
-    for x, y in ROW_TIE_PEAKS:
-        cells[y][x] = amplitude
-        tile.targets.append((x, y, amplitude))
-    return tile
+    return peaks_tile([(*ROW_TIE_WEAK, weak)] + [(x, y, amplitude) for x, y in ROW_TIE_PEAKS])
 
 
 def ties_case():

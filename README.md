@@ -21,8 +21,8 @@ review findings are in `doc/design_review.rst`, the integration notes in
 
 The design on this branch is signed off at commit cd768b2 (run r40,
 `make signoff` from a clean checkout, recorded, every step passing in
-2 h 20 min 45 s; the commits after it change only this README, `doc/` and
-`runs/`):
+2 h 20 min 45 s; the commits after it change only this README, `doc/`,
+`runs/` and the form of the case generator, whose cases are unchanged):
 
     SIGNOFF PASS cfar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS cfar_eco: 30 passed; not applicable: rebuilt, levels, faults, record
