@@ -177,6 +177,17 @@ signoff``: 14 of 14 read-back checks on each. Read-back timing at ss in
 on the ECO, against sign-off's +0.249 ns. The ECO's change list in its
 hand-off: 229 added, 0 removed, 5,330 resized, 9 of 9 SRAMs in place.
 
+Release bars
+------------
+
+In the same checkout after the hand-off runs, each with its own ``--out``::
+
+    SIGNOFF PASS cfar: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfar_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff/cfar.toml --release`` ran with 3 threads in 41 min and
+``signoff/cfar_eco.toml --release`` beside it with 12 threads in 27 min.
+
 CI
 --
 

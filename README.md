@@ -44,7 +44,8 @@ Since version 1.1 it adds:
   RTL with the earlier test on the span's `x_lo` and passes with this one
   (record r40).
 
-Closed: both layouts of this commit are signed off, every own check
+Closed: both layouts of this commit are signed off, the release bars
+pass on both (`signoff run --release`: 30 and 31 passed), every own check
 passes on both, and the hand-off views of both read back 14 of 14
 (`make handoff handoff-readback` and `make eco-handoff
 eco-handoff-readback` in r40's checkout; setup in read-back timing at ss
@@ -107,7 +108,7 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | `clk` insertion delay on the ECO layout | 3.061 / 1.757 / 1.202 ns at ss / tt / ff; `hclk` 1.094 / 0.619 / 0.420 ns | 3.087 / 1.748 / 1.189 ns; `hclk` 1.117 / 0.632 / 0.428 ns | `scripts/insertion_delay.tcl` on sign-off's SPEF | met |
 | ECO hand-off views | the same views and the change count; 14 of 14 read-back checks pass, setup +0.246 ns in read-back timing at ss (sign-off +0.249 ns) | 14 of 14, setup +0.207 ns in read-back timing at ss | `make eco-handoff eco-handoff-readback` | met |
 | `make signoff` within 5 hours | 2 h 20 min 45 s: the routed database in 1 h 11 min 30 s at 12 threads, then the flow's GDS, sign-off and own checks (36 min at 5) beside the ECO to GDS (43 min at 10), then the ECO's sign-off (25 min at 13) | 3 h 48 min 23 s | `make signoff` | met |
-| release bars | not run on this commit; 1.1's: `cfar` 30 passed, `cfar_eco` 31 passed | `cfar` 30 passed, `cfar_eco` 31 passed | `signoff run --release` | not run |
+| release bars | `cfar`: SIGNOFF PASS, 30 passed (3 threads, 41 min); `cfar_eco`: SIGNOFF PASS, 31 passed (12 threads, 27 min); in r40's checkout after `make signoff` | `cfar` 30 passed, `cfar_eco` 31 passed | `signoff run --release` | met |
 
 Open items: the metal-only change above, the one row of `signoff/pending`.
 
